@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 158000
+cells = 79000
 
 [limits]
 ir_drop_pct = 3
@@ -85,3 +85,7 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 39995
