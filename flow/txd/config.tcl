@@ -81,6 +81,8 @@ set strap_m5_width 0.12
 set strap_m5_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 21.6
+set strap_m8_width 0.6
+set strap_m8_pitch 7.2
 set via_cut_pitch_m6_m7 0.078
 set via_cut_pitch_m8_m9 0.114
 

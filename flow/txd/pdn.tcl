@@ -10,7 +10,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 2.0
+# A stacked via from M5 lands on an M6 pad as tall as the M8 strap is wide, and M6 may be at most 640 nm wide,
+# so the M8 straps are 0.6 um wide and three times as many as the M9 straps. The offset keeps every M8 strap
+# clear of the bank edges, where a strap cut short by the bank grid gets one V7 row more than V6 and the end
+# cut loses its M7 enclosure.
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing [expr {$strap_m8_pitch / 2.0 - $strap_m8_width}] \
+  -pitch $strap_m8_pitch -offset 2.4
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
