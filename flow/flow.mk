@@ -22,7 +22,7 @@ define stage_run
 	fi
 endef
 
-.PHONY: synth floorplan place cts route finish floorplan-check picture
+.PHONY: synth floorplan place cts route eco finish floorplan-check picture
 
 synth:
 	$(call stage_run,synth,$(RTL_FILES) design.json constraints/txd_func.sdc $(SYNTH_TOOL_FILES),$(SYNTH_TOOL_VERSION),$(SYNTH_RUN))
@@ -43,9 +43,15 @@ cts: place
 	@cat $(TXD_BUILD)/cts/reports/summary.txt
 
 route: cts
-	$(call stage_run,route,$(FLOW_COMMON) $(PNR_TOOL_FILES) flow/txd/route.tcl flow/txd/eco.tcl \
+	$(call stage_run,route,$(FLOW_COMMON) $(PNR_TOOL_FILES) flow/txd/route.tcl \
 	  $(TXD_BUILD)/cts/txd.odb,$(PNR_TOOL_VERSION),$(PNR_RUN) flow/txd/route.tcl)
 	@cat $(TXD_BUILD)/route/reports/summary.txt
+
+# The last violations are repaired on the routed database, in rounds of incremental routing
+eco: route
+	$(call stage_run,eco,$(FLOW_COMMON) $(PNR_TOOL_FILES) flow/txd/eco.tcl \
+	  $(TXD_BUILD)/route/txd.odb,$(PNR_TOOL_VERSION),$(PNR_RUN) flow/txd/eco.tcl)
+	@cat $(TXD_BUILD)/eco/reports/summary.txt
 
 # The GDS merge is the platform's KLayout script, on a run-time technology file whose LEFs the DEF's folder finds
 LAYOUT_DIR = $(TXD_BUILD)/layout
@@ -58,15 +64,19 @@ GDS_MERGE = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template 
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(LAYOUT_DIR)/final.gds \
 	  -rd tech_file=$(LAYOUT_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 
-finish: route
+finish: eco
 	$(call stage_run,layout,$(FLOW_COMMON) $(PNR_TOOL_FILES) flow/txd/finish.tcl \
-	  $(TXD_BUILD)/route/txd.odb,$(PNR_TOOL_VERSION),$(PNR_RUN) flow/txd/finish.tcl && $(GDS_MERGE))
+	  $(TXD_BUILD)/eco/txd.odb,$(PNR_TOOL_VERSION),$(PNR_RUN) flow/txd/finish.tcl && $(GDS_MERGE))
 	@cat $(TXD_BUILD)/layout/reports/summary.txt
 
 # Floorplan and scan targets, held on the placed DEF
 floorplan-check: place
 	TXD_BUILD=$(TXD_BUILD) openroad -exit scripts/check_floorplan.tcl
 
-picture: place
-	PICTURE_DEF=$(TXD_BUILD)/place/txd.def PICTURE_PNG=$(CURDIR)/build/flow/txd_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/txd/picture.tcl
+picture: finish
+	@mkdir -p $(TXD_BUILD)/pictures
+	PICTURE_DEF=$(TXD_BUILD)/layout/final.def PICTURE_REGIONS=$(TXD_BUILD)/floorplan/regions.txt \
+	  PICTURE_PNG=$(TXD_BUILD)/pictures/txd_layout.png QT_QPA_PLATFORM=offscreen openroad -exit flow/txd/picture.tcl
+	PICTURE_DEF=$(TXD_BUILD)/eco/txd.def PICTURE_REGIONS=$(TXD_BUILD)/floorplan/regions.txt \
+	  PICTURE_PNG=$(TXD_BUILD)/pictures/txd_routed.png PICTURE_DENSITY_PNG=$(TXD_BUILD)/pictures/txd_density.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/txd/picture.tcl

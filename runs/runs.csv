@@ -16,3 +16,9 @@ rtl4_shift_resets_bounded,layout,-20.3,-118.2,0.6,0 (639 over adjusted),0,22556.
 ci_pair_regions,layout,-54.8,-5100.2,-13.3,0,0,22791.6,RTL frozen 82338 cells,flow with pair regions over the bank registers rebuilt from a clean folder in 16 min; regions since removed; bank_registers.rst
 rtl4_pairs_all_bank_cells,layout,-54.8,-5100.2,-13.3,,0,22791.6,RTL LANES=4 82338 cells,experiment taken out; bank_registers.rst
 rtl4_pairs_input_registers,layout,-56.4,-1037.8,-1.9,,0,22673.3,RTL LANES=4 82338 cells,experiment taken out; bank_registers.rst
+closure_f1_port_buffers,layout,-1.9,-5.0,1.4,,0,21903.3,RTL frozen 82338 cells,strong-buffer tree + HB hold cells + port buffers + ECO stage; 102871 placed cells (10186 hold); sign-off read +45.8 ps SS and +7.7 ps hold FF; hold_and_added_cells.rst and flow_and_signoff.rst
+closure_f2_hold_missed_only,layout,2.1,0.0,2.0,,0,21528.5,RTL frozen 82338 cells,clock ports unbuffered; hold repair at missing ends only; 97286 placed cells (5477 hold); sign-off read +67.7 ps SS and +7.3 ps hold FF; hold_and_added_cells.rst
+closure_f3_signoff_aim,layout,22.3,0.0,2.2,0 (1835 over adjusted),0,21030.7,RTL frozen 82338 cells,sign-off aim of the tables alone and bank lead measured after the tree; 90266 placed cells (1326 hold); bank buffer inputs at 120.7 ps slew; hold_and_added_cells.rst
+closure_f4_bank_buffer_at_feed,layout,22.3,0.0,2.1,0 (1724 over adjusted),0,20979.1,RTL frozen 82338 cells,bank buffer at its feed's driver; 89801 placed cells (1066 hold); bank clock pins at 127.3 ps slew; hold_and_added_cells.rst
+closure_f5_bank_buffer_halfway,cts,25.8,0.0,2.3,,,20991.3,RTL frozen 82338 cells,bank buffer halfway to the bank; stopped after the tree with 99.2 ps slew at bank buffer inputs; hold_and_added_cells.rst
+closure_f6_bank_slew_guard,layout,17.4,0.0,2.1,0 (2092 over adjusted),0,20949.2,RTL frozen 82338 cells,bank moves held within 10 ps of the clock slew limit; ECO sizes up one clock driver; 90142 placed cells (1197 hold); hold_and_added_cells.rst

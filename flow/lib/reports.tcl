@@ -62,3 +62,20 @@ proc report_stage {label} {
   puts $channel $line
   close $channel
 }
+
+# ENDPOINT SLACKS
+# The worst endpoints of each kind, one line each: check, scene, slack (ps), endpoint pin, startpoint. Written
+# for the comparison with sign-off's timing of the same layout (scripts/slack_compare.py).
+proc write_endpoint_slacks {file {count 500}} {
+  set channel [open $file w]
+  puts $channel "check\tscene\tslack_ps\tendpoint\tstartpoint"
+  foreach {check delay scene} {setup max ss_func hold min ff_func setup max ss_shift hold min ff_shift} {
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $count -endpoint_path_count 1 \
+                    -sort_by_slack] {
+      set end [get_full_name [get_property $path endpoint]]
+      set start [get_full_name [get_property $path startpoint]]
+      puts $channel [format "%s\t%s\t%.2f\t%s\t%s" $check $scene [get_property $path slack] $end $start]
+    }
+  }
+  close $channel
+}

@@ -11,6 +11,9 @@ set cell_lefs [lmap vt $flow_vts {string cat $platform_dir/lef/asap7sc7p5t_28_${
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+# The kit's delay cells are weak and barred with the other xp cells, but they pad hold paths in a quarter of
+# the area of a buffer chain
+set hold_cells [concat {*}[lmap vt $flow_vts {lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_$vt}}]]
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_low TIELOx1_ASAP7_75t_L/L
 set tie_high TIEHIx1_ASAP7_75t_L/H
@@ -74,6 +77,7 @@ set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
 set request_pin_reach 30.0
 set notch_pin_inset 0.096
+set port_buffer BUFx4_ASAP7_75t_L
 
 # POWER GRID
 set rail_width 0.018
@@ -100,15 +104,22 @@ set scan_output_buffer BUFx2_ASAP7_75t_L
 set scan_sync_first_pattern {*stage1*}     ;# first flops of txd_sync and txd_reset_sync
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_sink_cluster 32
+set clock_sink_diameter 25
+set clock_buffer_distance 80
 set clock_slew_limit 80
 set clock_wire_layer M5
 set clock_max_skew 30
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_lead 35                      ;# ps at FF ahead of the bank's own registers
+set bank_clock_lead_tolerance 5            ;# ps short of the lead that a bank keeps its feed
+set bank_clock_slew_margin 10               ;# ps under the clock slew limit that a bank branch keeps
 
 # ROUTING
 set layer_adjustment 0.25
-set hold_margin 5
+set hold_margin 2
 # A second round traded 6 ps of setup for hold that the first had already met
 set eco_rounds 1
 
@@ -116,6 +127,7 @@ set eco_rounds 1
 # Extra options of the layout tool go here from a hook, so that the scripts run on stock OpenROAD as well
 set repair_design_options {}
 set repair_timing_options {}
+set hold_repair_options {}
 set cts_options {}
 
 # REPORTS

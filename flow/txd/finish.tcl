@@ -1,5 +1,5 @@
 set stage layout
-set stage_input route
+set stage_input eco
 set stage_clock_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root flow lib reports.tcl]
@@ -22,3 +22,5 @@ write_verilog -include_pwr_gnd [file join $folder final_pg.v]
 extract_for_timing [file join $folder final.spef]
 stage_hook finish
 report_stage $stage
+# The worst endpoints of each scene, for the comparison with sign-off's timing of this layout
+write_endpoint_slacks [file join $folder reports endpoint_slacks.tsv]

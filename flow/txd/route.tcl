@@ -14,7 +14,7 @@ global_route -congestion_iterations 50 -congestion_report_file [file join $repor
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup {*}$repair_timing_options
-repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_incremental.rpt]
 estimate_parasitics -global_routing
@@ -23,9 +23,7 @@ report_stage groute
 # DETAILED ROUTE
 detailed_route -output_drc [file join $reports drc.rpt] -droute_end_iter 64 -verbose 1
 check_antennas -report_file [file join $reports antenna.rpt]
-stage_write $stage
-
-# ECO
-source [file join $flow_root flow txd eco.tcl]
 
 stage_hook route
+report_stage $stage
+stage_write $stage

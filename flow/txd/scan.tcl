@@ -124,6 +124,18 @@ proc scan_port_net {block port} {
   return $net
 }
 
+# A chain starts behind the scan input's port buffer where placement gave the port one
+proc scan_input_net {block port} {
+  set net [scan_port_net $block $port]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match port_buffer_* [$inst getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 # The RTL ties scan_out low. The tie or its buffer is taken off, and a buffer from the last flop drives the port.
 proc scan_drive_output {block port net buffer_master} {
   set port_net [scan_port_net $block $port]
@@ -197,7 +209,7 @@ proc scan_stitch {chains band} {
   set report {}
   foreach flops $groups {
     set flops [scan_guard_ends $flops]
-    set previous [scan_port_net $block "scan_in\[$chain\]"]
+    set previous [scan_input_net $block "scan_in\[$chain\]"]
     foreach inst $flops {
       set si [$inst findITerm SI]
       $si disconnect
@@ -319,7 +331,7 @@ proc scan_restitch {chains band} {
   set chain 0
   foreach flops $chained {
     set flops [scan_guard_ends $flops]
-    set previous [scan_port_net $block "scan_in\[$chain\]"]
+    set previous [scan_input_net $block "scan_in\[$chain\]"]
     foreach inst $flops {
       set si [$inst findITerm SI]
       $si disconnect

@@ -50,6 +50,7 @@ read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
 set_mode func
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # PARASITICS
 source $platform_dir/setRC.tcl
