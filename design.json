@@ -74,6 +74,7 @@
       "+test=banks",
       "+test=novictim",
       "+test=reset_core",
+      "+test=reset_core +period_ns=10",
       "+test=reset_ring",
       "+test=ring",
       "+test=protocol"

@@ -81,8 +81,8 @@ set_output_delay {*}$ring -min 0 $ring_out
 # below gives the whole period to the way from the pin
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-# rst_n is asynchronous. It enters a two-flop synchronizer, and through the scan-mode select, which case
-# analysis does not cut, the reset net: both are bounded to one core period.
+# rst_n is asynchronous and enters a two-flop synchronizer, so it is only bounded to one core period. Its way
+# through the scan bypass gate ends at the gate, which scan_mode = 0 holds at 0.
 set_max_delay 870 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous: no hold relation exists at the synchronizer
 set_false_path -hold -from [get_ports rst_n]

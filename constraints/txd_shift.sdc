@@ -51,10 +51,13 @@ set_output_delay {*}$ring -min 0 $ring_out
 # scan_en also shifts chain 16, so it is timed against ring_clk as well
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-# scan_en's ring_clk timing is for the ring chain alone: the core flops are timed by its clk delay
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-# scan_en's clk timing is for the core chains alone: the ring flops are timed by its ring_clk delay
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# scan_en is one tester signal for both clocks, and the SE pins of each clock keep their hold check against
+# the delay of their own clock. From the ring_clk delay the core flops keep a setup check of one shift cycle,
+# and their hold check is cut, since it would set the ring tree's arrival against the core tree.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# From the clk delay the ring flops keep a setup check of one shift cycle, and their hold check is cut for the
+# same reason
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # CLOCK CROSSINGS
 # The same register crossings as in functional mode. They are named by register, since scan_en is timed on both clocks.
@@ -70,17 +73,18 @@ set_max_delay 870 -ignore_clock_latency -from $ring_registers -to $core_register
 set_false_path -hold -from $ring_registers -to $core_registers
 
 # RESETS
-# The reset pins count from the clock edge itself, not from the tree's mean arrival, so that the bound
+# The reset pins count from the clock edge at the pin, not from the tree's mean arrival, so that the bound
 # below gives the whole period to the way from the pin
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-# rst_n is asynchronous. In shift it also reaches every core flop through the scan bypass, and both ways are
-# bounded to one core period.
+# In scan mode rst_n reaches the synchronizer and, through the bypass gate, the reset logic of every core flop.
+# The test protocol changes it only 1 ns or more after a rising clock edge and 1 ns or more before the next,
+# so the way from the pin is bounded to one core period.
 set_max_delay 870 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is asynchronous: no hold relation exists at the synchronizer or through the scan bypass
+# rst_n has no hold relation, because the test protocol holds it stable until 1 ns after each rising clock
+# edge, later than the clock reaches any flop.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asynchronous. In shift it also reaches every ring flop through the scan bypass, and both ways
-# are bounded to one core period.
+# ring_rst_n reaches the ring flops in the same way, under the same protocol, and is bounded alike
 set_max_delay 870 -ignore_clock_latency -from [get_ports ring_rst_n]
-# ring_rst_n is asynchronous: no hold relation exists at the synchronizer or through the scan bypass
+# ring_rst_n has no hold relation, for the same reason as rst_n
 set_false_path -hold -from [get_ports ring_rst_n]

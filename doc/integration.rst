@@ -53,3 +53,12 @@ Power, clocks and test
 - There are 16 scan chains on ``clk`` (``scan_in[15:0]`` to
   ``scan_out[15:0]``) and one on ``ring_clk`` (``scan_in[16]`` to
   ``scan_out[16]``), muxed-D, shifted at 10 ns with ``scan_mode`` high.
+- In test ``scan_mode`` stays high, and the tester drives both clocks at
+  10 ns in shift and capture. ``scan_en`` is high in shift and low in
+  capture, and is timed against both clocks like the scan inputs.
+- In shift both reset pins are held high. In capture a pattern may hold either
+  one low, which resets its domain at the capture edge through the
+  synchronizer's bypass.
+- The reset pins have no hold check in scan mode. The tester keeps each one
+  stable around every rising edge of its own clock, in the window that
+  :doc:`interface` gives under Scan test.

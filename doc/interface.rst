@@ -111,11 +111,16 @@ Ports
      - 1, 8
      - ring_clk
      - ring bytes out
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
      - in
-     - 1, 1
-     - clk
-     - scan shift enable and test mode, both 0 in functional operation
+     - 1
+     - clk, ring_clk
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 17, 17
@@ -298,7 +303,7 @@ clock. The block's logic enters reset at the third edge after the pin falls,
 where every register of the domain is cleared, and leaves it at the third
 edge after the pin rises, the first edge with normal operation. With
 ``scan_mode`` high the logic enters reset at the first edge after the pin
-falls.
+falls (see Scan test).
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +331,43 @@ A transfer at one of the first three edges after the pin falls may be
 accepted, and is then dropped with the reset. The
 requester and the L1, on the same reset, drop their transfers too. The first
 transfer after a reset may come in the first cycle in which ready is high.
+
+Scan test
+---------
+
+In test the tester drives ``clk`` and ``ring_clk`` with a 10 ns cycle, in
+shift and in capture alike. ``scan_mode`` is high for the whole test and
+changes only while both clocks are stopped. With ``scan_mode`` high each
+reset synchronizer passes its pin straight to the reset of its domain, so
+the tester controls reset in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Shift
+     - Capture
+   * - ``scan_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``rst_n``
+     - 1
+     - the pattern's value
+   * - ``ring_rst_n``
+     - 1
+     - the pattern's value
+
+``scan_en`` and the scan inputs are ordinary inputs of their clocks and
+change within 4 ns after a rising edge. ``scan_en`` serves the flops of both
+clocks. A reset pin held low in capture resets its domain at the capture
+edge.
+
+In scan mode the block's timing has no hold check on the reset pins, which
+reach flop inputs through the bypass. Each reset pin must therefore be stable
+from 1 ns before to 1 ns after every rising edge of its own clock at the pins
+(``rst_n`` of ``clk``, ``ring_rst_n`` of ``ring_clk``). A change between
+these windows reaches every flop after that flop's clock edge and before its
+next one.

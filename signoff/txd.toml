@@ -32,13 +32,13 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset pin enters a two-flop synchronizer in its own domain"
+reason = "each reset pin enters a two-flop synchronizer in its own domain, and scan_mode = 0 holds the bypass gate's output at 0"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "in scan mode the reset synchronizers pass the pin straight through, so the tester controls reset"
+reason = "in scan mode the reset synchronizers pass the pin straight to the reset logic of every flop, and the tester keeps each pin stable around every rising edge of its clock (Interface, Scan test)"
 
 [[crossing]]
 scheme = "synchroniser"

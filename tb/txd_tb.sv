@@ -120,6 +120,45 @@ module txd_tb;
     $display("[%0d] %s", cycle, text);
   endfunction
 
+  // SCAN TEST PROTOCOL
+  // With scan_mode high the reset pins have no hold check, so each must be stable from a window before to a
+  // window after every rising edge of its own clock (Interface, Scan test). The window is the protocol's
+  // 1 ns at a test cycle of 10 ns or more, and a tenth of the cycle at a faster bench clock.
+  real clk_rise_time = -1.0e9;
+  real ring_rise_time = -1.0e9;
+  real rst_change_time = -1.0e9;
+  real ring_rst_change_time = -1.0e9;
+
+  function automatic real scan_window(input real cycle_ns);
+    return cycle_ns >= 10.0 ? 1.0 : cycle_ns / 10.0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (scan_mode && $realtime - rst_change_time < scan_window(period_ns))
+      fail($sformatf("rst_n changed %0.3f before a clk edge in scan mode", $realtime - rst_change_time));
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (scan_mode && $realtime - ring_rst_change_time < scan_window(RING_PERIOD_NS))
+      fail($sformatf("ring_rst_n changed %0.3f before a ring_clk edge in scan mode",
+                     $realtime - ring_rst_change_time));
+    ring_rise_time = $realtime;
+  end
+
+  always @(rst_n) begin
+    if (scan_mode && $realtime - clk_rise_time < scan_window(period_ns))
+      fail($sformatf("rst_n changed %0.3f after a clk edge in scan mode", $realtime - clk_rise_time));
+    rst_change_time = $realtime;
+  end
+
+  always @(ring_rst_n) begin
+    if (scan_mode && $realtime - ring_rise_time < scan_window(RING_PERIOD_NS))
+      fail($sformatf("ring_rst_n changed %0.3f after a ring_clk edge in scan mode",
+                     $realtime - ring_rise_time));
+    ring_rst_change_time = $realtime;
+  end
+
   // RESET PINS
   int  core_low_edges = 0;
   int  core_high_edges = 0;
