@@ -552,6 +552,15 @@ The synthesized figures come from ``build/txd/synth/counts.txt`` of the run
   group 1, the bank read registers, crossbar and output queue fill the south
   arm below the row. These regions steer global placement only, because
   clock and repair buffers belong to no region.
+- Each region is sized so that its units' synthesized cells fill 70% of it.
+  Scan flops, port buffers, the tree and repair add about 9.5% of cells at
+  placement. The placed regions of run ``closure_f6_bank_slew_guard`` came to
+  72.9% (tag corner), 72.2% (west lanes) and 72.3% (south lanes), and that
+  layout routed with no global-route edge short of tracks (the busiest layer,
+  M6, at 52% of its adjusted capacity), no router violation and setup met at
+  SS, with the placement density of ``runs/closure_density.png``. The budget
+  of a placed region is therefore 75%, about two points above the routed
+  figures, and ``scripts/check_floorplan.tcl`` fails a region over it.
 - Request pins lie on the notch's two inner edges within 30 um of the inner
   corner, where ``clk`` enters. Fetch, block response, ring, resets and test
   ports are on the west edge. Texel slot i leaves the south edge at about

@@ -30,8 +30,11 @@ set outline_height 156.0
 set target_utilization 0.62
 # Taps, port and slew buffers and the first timing repair add about five points at placement
 set utilization_margin 0.06
-set region_utilization_limit 0.70
+# The regions are sized so that their units' synthesized cells fill region_fill of them. Scan, port buffers,
+# the tree and repair come on top, and the placed regions are held to a budget derived from the routed layout
+# (doc/plan.rst, Floorplan)
 set region_fill 0.70
+set region_utilization_limit 0.75
 set notch_width_share 0.4
 set notch_height_share 0.5
 set site_width 0.054

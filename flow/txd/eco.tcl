@@ -30,6 +30,7 @@ proc electrical_violations {} {
 proc repair_clock_slew {} {
   set block [ord::get_db_block]
   set resized 0
+  electrical_violations
   set channel [open [file join $::reports electrical.rpt]]
   set lines [split [read $channel] \n]
   close $channel
