@@ -85,8 +85,10 @@ run that covers it. Bench tests are runs of ``tb/txd_tb.sv`` selected by
      - medium
      - The SDC limits clock-path slew to 80 ps, and the tree is built to it
        at SS.
-     - ``scripts/clock_tree.tcl`` in ``make signoff``: 89.5 ps at 16 bank
-       clock buffers at SS, listed as a miss in ``signoff/pending``
+     - ``scripts/clock_tree.tcl`` in ``make signoff``: worst clock-path slew
+       71.4 ps at SS, every corner and mode passing, on the layout of run
+       ``closure_f6_bank_slew_guard`` (89.5 ps at the 16 bank clock buffers
+       before the bank branches were rebuilt, ``runs/hold_and_added_cells.rst``)
    * - 9
      - The protocol model at 2 sets of 2 ways and 2 keys never evicts, so a
        victim choice that ignores readers passes it.
@@ -117,9 +119,10 @@ run that covers it. Bench tests are runs of ``tb/txd_tb.sv`` selected by
        and the bank inputs need about 40 ps of hold padding at FF.
      - low
      - Figures corrected in the plan.
-     - tag loop slack reported at every stage (+43.8 ps after routing in
-       ``rtl4_shift_resets_bounded``), func hold +10.0 ps at FF in the first
-       whole sign-off run
+     - tag loop slack reported at every stage and by ``make tag-loop`` from
+       the signed-off layout; the banks are clocked ahead of their registers
+       and their inputs meet hold in the whole sign-off run of run
+       ``closure_f6_bank_slew_guard`` (func hold +0.6 ps at FF over the block)
    * - 14
      - A hit masked to slot 0 in bank 0 and a replay with slot 0 in bank 1
        are granted in one slot. Both need output slot 0 of the single

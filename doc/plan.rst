@@ -569,16 +569,41 @@ The synthesized figures come from ``build/txd/synth/counts.txt`` of the run
 Power grid and clock trees
 --------------------------
 
-Cell rails run on M1 and M2, and the mesh on M8 and M9 is fed at the block's
-M9 pins. Each bank gets M5 straps over its M4 supply pins. Static IR drop
-must stay within 3% per rail with 1.5 mW per bank.
+Cell rails run on M1 and M2. M5 straps of 0.12 um at 10.8 um pitch, M8
+straps of 0.6 um at 7.2 um and the M9 mesh of 1.6 um at 21.6 um carry the
+supply down from the block's M9 pins. The M8 straps are narrow because a
+stacked via from M5 lands on an M6 pad as tall as the M8 strap is wide, and
+M6 may be at most 640 nm wide; their offset keeps them clear of the bank
+edges. Each bank gets M5 straps over its M4 supply pins. Static IR drop must
+stay within 3% per rail with 1.5 mW per bank, and the grid aims at 2.7% or
+less.
 
-``clk`` is rooted at the notch corner. The banks' clock pins are taken off
-the macro tree and hung on the register tree beside their pair's registers,
-so that the banks and the registers around them see one clock arrival.
-``ring_clk`` has its own tree. The SDC limits clock-path slew to 80 ps, and
-the tree is built to that at the slow corner. The scan chains are stitched
-again leaf by leaf after the tree (see ``runs/scan_hold_and_estimates.rst``).
+``clk`` is rooted at the notch corner with a BUFx16f, and its tree is built
+from BUFx8, BUFx12f and BUFx16f, 80 um apart, with leaf clusters of 32
+registers within 25 um, on M5's wire estimate. The banks' clock pins are
+taken off the tree while it is built. Each bank then gets a BUFx12f of its
+own, halfway between its feed and its pin, from the ancestor of its nearest
+ungated leaf, so that the bank is clocked about 35 ps ahead of its own
+registers at FF: a bank input needs 50 ps of hold, and the register's
+clock-to-output and wire give 25 to 35 ps. After the tree's last evening out
+the lead is measured again, and a bank short of 30 ps moves one level nearer
+the root unless that brings its feed within 10 ps of the slew limit
+(``runs/hold_and_added_cells.rst``). ``ring_clk`` has its own tree. The SDC
+limits clock-path slew to 80 ps, the tree is built to that at the slow corner,
+and the ECO stage sizes up the driver of a clock net that still breaks it
+after routing. The scan chains are stitched again leaf by leaf after the tree
+(see ``runs/scan_hold_and_estimates.rst``).
+
+Layout stages
+-------------
+
+``make`` runs synthesis, floorplan (with the power grid and the scan flops),
+placement (with the port buffers, the scan stitch and the first repair), the
+clock tree (with hold repair), routing, the ECO stage and the finish, each
+from the database of the stage before, each redone only when its inputs'
+content changes. The ECO stage times the routed block on its own extraction
+and repairs what is left in rounds of incremental routing; the finish adds
+fill and writes GDS, DEF, netlist and SPEF.
 
 Timing budget
 -------------
@@ -587,8 +612,9 @@ Timing budget
   buffer's head and the tag state back into the tag state, with about 700 ps
   of logic after scan-flop clock-to-output, setup, uncertainty and derate.
   The flow reports its worst slack on its own at every stage.
-- Bank inputs: the banks need about 50 ps of hold (55 ps derated), so their
-  inputs are padded at FF after the clock tree.
+- Bank inputs: the banks need about 50 ps of hold (55 ps derated), so each
+  bank is clocked ahead of its own registers (see Power grid and clock trees),
+  and hold repair pads the inputs of a bank that keeps less lead.
 - Request inputs reach the skid buffer in the 60% of the period left by the
   address unit, and ``req_ready`` leaves a register.
 - Texel outputs leave the output queue's head registers with no logic after
