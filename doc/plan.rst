@@ -517,6 +517,11 @@ is timed as an input. In ``func`` both are 0.
 Floorplan
 ---------
 
+.. image:: images/txd_layout.png
+   :alt: The signed-off layout of run closure_f6_bank_slew_guard with the grid,
+         wires and fill hidden: the L outline, the notch, the bank row, the
+         placement regions and the pins
+
 The die is an L. The texture address unit fills a notch at the north-east
 corner, 40% of the bounding box's width and half its height, and no rows,
 grid or cells are placed there. The outline follows the synthesized area at

@@ -19,9 +19,12 @@ The synchronized reset's fan-out
 --------------------------------
 
 The synchronizer's second stage, ``u_core_reset.stage2``, is the worst start of 389 endpoints in the same
-timing. The tightest of them, ``u_ring.g_counter[1].value[20]``, has +311.4 ps at SS. The fan-out does not bind,
-so it stays one register with its buffer tree, and the minimum reset length stays 4 cycles of the domain's
-clock (``doc/interface.rst``, Resets). Both reset tests run at that length, alone and together.
+timing. The tightest of them, ``u_ring.g_counter[1].value[20]``, has +311.4 ps at SS. On the signed-off layout
+(run ``closure_f6_bank_slew_guard``, ``runs/signoff_closure.rst``) the tightest is the ring's held-value clock
+gate enable, ``u_ring.u_held_gate.u_cell/ENA``, at +143.1 ps, and the pin's two endpoints read +815.3 and
++824.1 ps. The fan-out does not bind, so it stays one register with its buffer tree, and the minimum reset
+length stays 4 cycles of the domain's clock (``doc/interface.rst``, Resets). Both reset tests run at that length,
+alone and together.
 
 Shift: scan_en between the clocks
 ---------------------------------
