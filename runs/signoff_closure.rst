@@ -137,7 +137,7 @@ Every other check passed as in the first run. The figures are in ``runs/signoff.
 ``signoff run signoff/txd.toml --release -j 4`` (the release bars; about 55 minutes)::
 
   PASS  lock         2 of 2 items passed
-  PASS  record       (the figures within 2% of runs/signoff.csv)
+  PASS  record       18 of 18 items passed (the figures within 2% of runs/signoff.csv)
   SIGNOFF PASS txd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 This is the verdict of release 1.0.
