@@ -6,7 +6,7 @@ EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQUIV_THREADS=4 EQUIV_BUDGET_S
 XCHECK_SIM = nice $(POPPY) sim --timescale 1ns/1ps -f
 
 # Gate-level scan shift, as the scan script fills it in
-SCAN_SIM = $(POPPY) sim -f {files} --top {top} -nospecify
+SCAN_SIM = $(POPPY) sim --threads 4 --build-threads 4 -f {files} --top {top} -nospecify
 
 # Timer sessions without the tool's start-up file
 CLOCK_TREE_RUN = nice $(LAYPNR) -no_init -exit
