@@ -23,3 +23,4 @@ closure_f4_bank_buffer_at_feed,layout,22.3,0.0,2.1,0 (1724 over adjusted),0,2097
 closure_f5_bank_buffer_halfway,cts,25.8,0.0,2.3,,,20991.3,RTL frozen 82338 cells,bank buffer halfway to the bank; stopped after the tree with 99.2 ps slew at bank buffer inputs; hold_and_added_cells.rst
 closure_f6_bank_slew_guard,layout,17.4,0.0,2.1,0 (2092 over adjusted),0,20949.2,RTL frozen 82338 cells,bank moves held within 10 ps of the clock slew limit; ECO sizes up one clock driver; 90142 placed cells (1197 hold); hold_and_added_cells.rst
 closure_f6_signoff,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,whole sign-off on the layout of closure_f6_bank_slew_guard from a clean checkout: SIGNOFF PASS with --record (28 checks); hold +0.6 ps FF; IR 1.63%; sign-off cell area 15355.7 um2 without the banks; signoff_closure.rst
+release_101_signoff,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,--release run on the layout of closure_f6_bank_slew_guard with the corrected views: SIGNOFF PASS (29 checks); release_1_0_1.rst

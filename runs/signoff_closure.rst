@@ -113,7 +113,7 @@ The own checks
    * - ``scripts/check_floorplan.tcl``
      - every item PASS, the regions at 72.2 to 72.9% against 75%
    * - ``make equiv``
-     - eqcheck EQUIVALENT on the finished netlist
+     - the equivalence checker (``tools/``) proves the finished netlist equal to the RTL
 
 The record and the release
 --------------------------

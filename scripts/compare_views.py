@@ -4,10 +4,10 @@ import os
 import re
 import sys
 
-MODES = ("func", "shift")
 SLACK_CHECKS = ("setup", "hold")
 SLACK_GROUPS = ("all", "inputs", "outputs")
-PORT_CHECKS = ("setup", "hold", "output_max", "output_min")
+PORT_CHECKS = ("setup", "hold", "output_max", "output_min", "insertion_min", "insertion_max")
+SUPPLIES = ("VDD", "VSS")
 
 
 class InputError(Exception):
@@ -58,11 +58,13 @@ def attribute(body, name):
 
 
 def read_liberty(path):
-    """Templates and, for each pin, its timing groups as dicts of type, related pin, early flag and tables."""
+    """Templates, each pin's timing groups as dicts of type, related pin, early flag and tables, and each pin's
+    capacitance."""
     text = read_text(path, "timing model")
     library = text.index("{")
     templates = {}
     pins = {}
+    capacitances = {}
     cell_body = None
     for head, body, _ in groups(text, library):
         match = re.match(r"lu_table_template\s*\(\s*(\w+)\s*\)", head)
@@ -85,11 +87,12 @@ def read_liberty(path):
             match = re.match(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)", head)
             if match:
                 pins[match.group(1)] = read_timing(inner)
+                capacitances[match.group(1)] = float(attribute(inner, "capacitance") or 0.0)
             elif head.startswith("bus"):
                 collect(inner)
 
     collect(cell_body)
-    return templates, pins
+    return templates, pins, capacitances
 
 
 def read_timing(body):
@@ -136,21 +139,26 @@ def lookup(templates, table, where):
     return interpolate(template[first], rows[0], where[first])
 
 
-def model_figure(templates, arcs, check, clock, load):
-    """The model's figure for one check at ideal slews, worst over rise and fall."""
+def model_figure(templates, arcs, check, clock, load, any_clock=False):
+    """The model's figure for one check at ideal slews, worst over rise and fall. Clock insertion is that of
+    the rising edge. With any_clock, arcs related to any clock count."""
     where = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
              "input_net_transition": 0.0, "total_output_net_capacitance": load}
     if check in ("setup", "hold"):
-        wanted = [arc for arc in arcs if arc["type"] == f"{check}_rising" and arc["related"] == clock]
+        wanted = [arc for arc in arcs if arc["type"] == f"{check}_rising" and (any_clock or arc["related"] == clock)]
         names = ("rise_constraint", "fall_constraint")
+    elif check in ("insertion_min", "insertion_max"):
+        wanted = [arc for arc in arcs if arc["type"] == f"{check[len('insertion_'):]}_clock_tree_path"]
+        names = ("cell_rise",)
     else:
         early = check == "output_min"
-        wanted = [arc for arc in arcs if arc["type"] == "rising_edge" and arc["related"] == clock and arc["early"] == early]
+        wanted = [arc for arc in arcs if arc["type"] == "rising_edge" and (any_clock or arc["related"] == clock)
+                  and arc["early"] == early]
         names = ("cell_rise", "cell_fall")
     values = [lookup(templates, arc["tables"][name], where) for arc in wanted for name in names if name in arc["tables"]]
     if not values:
         return None
-    return min(values) if check == "output_min" else max(values)
+    return min(values) if check in ("output_min", "insertion_min") else max(values)
 
 
 # ROUTED FIGURES
@@ -163,42 +171,81 @@ def read_figures(path):
 
 
 # COMPARISON
+def timed(arcs):
+    return any(arc["type"] not in ("min_pulse_width", "minimum_period") for arc in arcs)
+
+
 def compare_ports(args):
+    """Each port's figures of the routed block against the model of its mode and corner. Outputs are read at the
+    routed sessions' load plus the pin's own capacitance, which a timer adds to the load at the top."""
     rows = []
     faults = []
+    worst = {}
     for corner in args.corners:
-        templates, pins = read_liberty(os.path.join(args.views, f"txd_{corner}.lib"))
-        routed = {}
-        for words in read_figures(os.path.join(args.figures, f"ports_{corner}.txt")):
-            if words[0] == "complete":
-                continue
-            if len(words) not in (3, 4):
-                raise InputError(f"ports_{corner}.txt: unparsed line {' '.join(words)}")
-            routed[(words[0], words[1])] = (None, None) if words[2] == "none" else (float(words[2]), words[3])
-        for port in args.ports:
-            if port not in pins:
-                faults.append(f"{port} is not a pin of the {corner} model")
-                continue
-            for check in PORT_CHECKS:
-                if (port, check) not in routed:
+        timed_ports = {}
+        for mode in args.modes:
+            templates, pins, capacitances = read_liberty(os.path.join(args.views, f"txd_{mode}_{corner}.lib"))
+            timed_ports[mode] = {port for port, arcs in pins.items() if timed(arcs)}
+            all_ports = set(pins) - set(SUPPLIES)
+            routed = {}
+            for words in read_figures(os.path.join(args.figures, f"ports_{mode}_{corner}.txt")):
+                if words[0] == "complete":
                     continue
-                routed_value, clock = routed[(port, check)]
-                model_value = None
-                if clock is not None:
-                    model_value = model_figure(templates, pins[port], check, clock, args.load)
-                elif any(arc["type"] not in ("min_pulse_width", "minimum_period") for arc in pins[port]):
-                    faults.append(f"{port} {check} {corner}: the model has an arc that the routed block does not time")
-                if routed_value is not None and model_value is None:
-                    faults.append(f"{port} {check} {corner}: no arc in the model")
-                difference = None if None in (model_value, routed_value) else model_value - routed_value
-                if difference is not None and abs(difference) > args.port_tolerance:
-                    faults.append(f"{port} {check} {corner}: model {model_value:.1f}, routed {routed_value:.1f}")
-                rows.append((port, corner, check, model_value, routed_value, difference))
-    print(f"Port timing, model against routed block (ps; ideal slews, load {args.load:g} fF)")
-    print(f"{'port':18} {'corner':6} {'check':10} {'model':>9} {'routed':>9} {'difference':>10}")
-    for port, corner, check, model_value, routed_value, difference in rows:
-        print(f"{port:18} {corner:6} {check:10} {fmt(model_value):>9} {fmt(routed_value):>9} {fmt(difference):>10}")
-    return faults
+                if len(words) not in (3, 4):
+                    raise InputError(f"ports_{mode}_{corner}.txt: unparsed line {' '.join(words)}")
+                routed[(words[0], words[1])] = (None, None) if words[2] == "none" else (float(words[2]), words[3])
+            ports = sorted({port for port, _ in routed} - set(args.clocks) - set(args.skip) - set(SUPPLIES))
+            for port in sorted(all_ports - {port for port, _ in routed}):
+                faults.append(f"{port} {mode} {corner}: a pin of the model that the routed block does not have")
+            for port in ports + args.clocks:
+                if port not in pins:
+                    faults.append(f"{port} is not a pin of the {mode} {corner} model")
+                    continue
+                checks = PORT_CHECKS[4:] if port in args.clocks else PORT_CHECKS[:4]
+                for check in checks:
+                    if (port, check) not in routed:
+                        continue
+                    routed_value, clock = routed[(port, check)]
+                    model_value = None
+                    if clock is not None:
+                        load = args.load + capacitances[port]
+                        model_value = model_figure(templates, pins[port], check, clock, load)
+                    elif model_figure(templates, pins[port], check, None, 0.0, any_clock=True) is not None:
+                        faults.append(f"{port} {check} {mode} {corner}: the model has an arc that the routed block does not time")
+                    if routed_value is not None and model_value is None:
+                        faults.append(f"{port} {check} {mode} {corner}: no arc in the model")
+                    difference = None if None in (model_value, routed_value) else model_value - routed_value
+                    if difference is not None:
+                        allowed = args.port_tolerance + args.port_share * abs(routed_value)
+                        if abs(difference) > allowed:
+                            faults.append(f"{port} {check} {mode} {corner}: model {model_value:.2f}, routed {routed_value:.2f},"
+                                          f" over {allowed:.2f}")
+                        if abs(difference) > abs(worst.get((corner, mode), (0.0, ""))[0]):
+                            worst[(corner, mode)] = (difference, f"{port} {check}")
+                    rows.append((port, mode, corner, check, model_value, routed_value, difference))
+            untimed = sorted(all_ports - timed_ports[mode] - set(args.static))
+            print(f"{mode} {corner}: {len(timed_ports[mode])} of {len(all_ports)} ports have arcs; without: "
+                  f"{' '.join(untimed) or 'none'}")
+        for port in sorted(all_ports - set(args.static) - set.union(*timed_ports.values())):
+            faults.append(f"{port} {corner}: no arc in any mode's model")
+        for port in sorted(set(args.static) & set.union(*timed_ports.values())):
+            faults.append(f"{port} {corner}: held static, but a model has an arc")
+    print()
+    print(f"Port timing, model against routed block (ps; ideal slews, load {args.load:g} fF and the pin's own,"
+          f" derates on, no clock uncertainty)")
+    print(f"{'port':18} {'mode':6} {'corner':6} {'check':13} {'model':>9} {'routed':>9} {'difference':>10}")
+    for port, mode, corner, check, model_value, routed_value, difference in rows:
+        print(f"{port:18} {mode:6} {corner:6} {check:13} {fmt(model_value):>9} {fmt(routed_value):>9} {fmt(difference):>10}")
+    summary = [f"Worst port difference per corner and mode, over {len(rows)} figures (allowed"
+               f" {args.port_tolerance:g} ps plus {args.port_share:.1%} of the arc)"]
+    for corner in args.corners:
+        for mode in args.modes:
+            if (corner, mode) not in worst:
+                faults.append(f"{mode} {corner}: no port was compared")
+                continue
+            difference, where = worst[(corner, mode)]
+            summary.append(f"{corner:6} {mode:6} {difference:+8.2f}  {where}")
+    return faults, summary
 
 
 def compare_slack(args):
@@ -206,7 +253,7 @@ def compare_slack(args):
     print()
     print("Worst slack, committed against hand-off constraints (ps)")
     print(f"{'mode':6} {'corner':6} {'check':6} {'paths':8} {'committed':>10} {'hand-off':>10} {'difference':>10}")
-    for mode in MODES:
+    for mode in args.modes:
         for corner in args.corners:
             figures = {}
             for version in ("original", "handoff"):
@@ -244,18 +291,26 @@ def main():
     parser.add_argument("--figures", required=True, help="folder of the routed sessions' figure files")
     parser.add_argument("--views", required=True, help="folder of the timing models and hand-off constraints")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--ports", nargs="+", required=True)
-    parser.add_argument("--load", type=float, default=5.0, help="output load of the constraints, fF (5)")
-    parser.add_argument("--port-tolerance", type=float, default=10.0,
-                        help="largest model error at a port, ps (10)")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--skip", nargs="*", default=[], help="ports left out of the comparison")
+    parser.add_argument("--clocks", nargs="+", required=True, help="clock ports, whose insertion is compared")
+    parser.add_argument("--static", nargs="*", default=[], help="ports held constant in every mode, with no arc")
+    parser.add_argument("--load", type=float, required=True, help="output load of the routed sessions, fF")
+    parser.add_argument("--port-tolerance", type=float, required=True,
+                        help="model error allowed at a port, ps, on top of --port-share")
+    parser.add_argument("--port-share", type=float, required=True,
+                        help="model error allowed at a port, as a share of the routed figure")
     parser.add_argument("--slack-tolerance", type=float, default=0.01,
                         help="largest change of the worst slack between the two constraint sets, ps (0.01)")
     args = parser.parse_args()
     try:
-        faults = compare_ports(args) + compare_slack(args)
+        faults, summary = compare_ports(args)
+        faults += compare_slack(args)
     except (InputError, ValueError, KeyError, AttributeError) as error:
         print(f"view comparison: FAIL: {error}")
         return 1
+    print()
+    print("\n".join(summary))
     print()
     for fault in faults:
         print(f"  {fault}")

@@ -28,15 +28,42 @@ read_liberty $macro_lib
 
 # PORT TIMING OF THE ROUTED BLOCK
 # Read with the constraints of the timing models, so that port slews are ideal as in the models' first
-# table entries. Setup and hold are referred to the clock edge at the clock port.
+# table entries. Setup and hold are referred to the clock edge at the clock port. The block is timed as its
+# models carry it: with its own derates, and without clock uncertainty, which the top sets. The outputs get
+# COMPARE_LOAD, and with 0 each output arc is read at its first load point, the port net's own capacitance.
 if {$kind eq "ports"} {
   read_db [file join $layout final.odb]
   set ::txd_corner $corner
   read_sdc $::env(COMPARE_SDC)
   set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set_load $::env(COMPARE_LOAD) [all_outputs]
   read_spef [file join $layout final.spef]
-  foreach name $::env(COMPARE_PORTS) {
-    set port [get_ports $name]
+
+  # Insertion of the rising edge, earliest early and latest late over the clock's registers
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    with_output_to_variable report [list report_clock_latency -clock $clock -digits 3]
+    if {![regexp {rise -> rise\s.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\n} $report -> early late]} {
+      error "compare: no rising insertion of $name: $report"
+    }
+    figure $name insertion_min [format %.2f $early] $name
+    figure $name insertion_max [format %.2f $late] $name
+  }
+
+  # Every port but the clocks'
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
     if {[get_property $port direction] eq "input"} {
       foreach {delay check} {max setup min hold} {
         set path [lindex [find_timing_paths -from $port -path_delay $delay] 0]

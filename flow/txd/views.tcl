@@ -119,8 +119,10 @@ if {$view eq "lef"} {
   close $channel
 }
 
-# TIMING MODEL OF ONE CORNER
+# TIMING MODEL OF ONE MODE AND CORNER
+# The writer's own output goes to written/, and make views derates its clock-to-output and clock-tree arcs
 if {$view eq "model"} {
+  set mode $::env(VIEW_MODE)
   read_db [file join $layout final.odb]
   # The constraints are a copy without set_driving_cell, which would add the port driver into every arc
   set ::txd_corner $corner
@@ -128,7 +130,7 @@ if {$view eq "model"} {
   # The arcs carry the latency of the built tree
   set_propagated_clock [all_clocks]
   read_spef [file join $layout final.spef]
-  write_timing_model -library_name txd_$corner -cell_name txd [file join $views txd_$corner.lib]
+  write_timing_model -library_name txd_${mode}_$corner -cell_name txd [file join $views written txd_${mode}_$corner.lib]
 }
 
 # CLOCK ARRIVAL FOR THE PORT BUDGETS
