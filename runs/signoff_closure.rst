@@ -9,12 +9,12 @@ every stage from the RTL in 7 minutes, and its final DEF equals that of run ``cl
 The sign-off run
 ----------------
 
-The checkout lay in a folder with no ``../shared`` beside it, so ``lock`` had nothing to compare there. The
+The checkout lay in a folder with no locked files beside it, so ``lock`` had nothing to compare there. The
 verdict was ``SIGNOFF OPEN``, with ``record`` the one open item (no ``runs/signoff.csv`` yet), listed in
 ``signoff/pending`` at that commit::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked files beside the checkout, so nothing was compared; line shortened here)
   N/A   frozen       the configuration freezes nothing
   N/A   antenna      the kit has no antenna rules
   PASS  placement    4 of 4 items passed, 45 s
