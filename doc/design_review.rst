@@ -156,3 +156,98 @@ run that covers it. Bench tests are runs of ``tb/txd_tb.sv`` selected by
        repeated lookups), the next allowed only 8 cycles after the last.
      - ``+test=merge`` (three merged 16-bank requests released into a
        full-rate hit stream), latency assertion
+
+Release 1.1: invalidation
+-------------------------
+
+The invalidation of release 1.1 (:doc:`interface`, Invalidation) went through
+the same review, with the requirements and the changed specification alone.
+The faults below were shown by worked cases and fixed in the specification.
+The ECO bench is the patched bench of ``eco/tb.patch`` on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 18
+     - Entry 13 holds key K. An invalidation with nothing in flight clears at
+       C = S + 2, a cycle with no lookup or store event. If the valid bits
+       sit behind a clock gate enabled by those events, the gated input is
+       never clocked, INVALIDATE reads 1, and a request to K at C + 2 hits
+       the old block.
+     - high
+     - The plan states that the valid bits are plain registers with a
+       synchronous reset, and the clear gates their input.
+     - ECO bench ``+test=random`` (a rewrite and invalidation in each round of
+       mid-traffic, judged by memory versions) and ``+test=protocol`` (a block
+       cached before the write is fetched again), ECO run ``eco11``
+   * - 19
+     - The gate on each valid bit's input and the quiet AND tree sit on the
+       tag loop, and the gate on ``req_ready``'s input on its port path. The
+       plan gives no slack for either after the change.
+     - medium
+     - No logic change. The ECO reports the tag loop and the worst setup
+       slack of the patched layout.
+     - ECO run ``eco11`` (tag loop and setup at every step), sign-off
+       ``slack`` of the ECO layout
+   * - 20
+     - The core leaves reset while the ring still requests. Up to three
+       requests are accepted before S + 2 and miss in the empty store, so the
+       clear waits for their fills, where the cases table said "clears it at
+       once".
+     - low
+     - The row now says that requests accepted before S + 2 are answered
+       first.
+     - ECO bench ``+test=reset_core`` (a core reset 0 to 23 cycles after the
+       write, with and without a held fill, and during the write)
+   * - 21
+     - A write's data byte comes one edge before a ring reset. Busy clears
+       before the request rises, INVALIDATE reads 1, and a request accepted
+       after that read belongs to no invalidation, against the sentence that
+       every such request is a later one.
+     - low
+     - The sentence is restricted to a read that follows the write with no
+       ring reset between them.
+     - ECO bench ``+test=reset_ring`` (a ring reset 0 to 9 ring cycles after
+       the write; the next read must be 1)
+   * - 22
+     - The ring's synchronized acknowledge still shows the old high level one
+       or two edges after busy fell. A write then sets busy, and a rule that
+       drops busy on a high acknowledge ends it at once with no clear.
+     - high
+     - Request and busy fall together only when the request is high and the
+       synchronized acknowledge is high, and the request rises only when both
+       are low (plan, Invalidation).
+     - ECO bench ``+test=protocol`` (a write right after the register reads
+       1), protocol model variant ``messages_raise_on_stale``
+   * - 23
+     - A set-dominant ``invalidating`` is still set at C and clears twice, so
+       the first later request waits until C + 3. An edge-triggered
+       acknowledge stays high after a ring reset between S and C, and every
+       later write waits for ever.
+     - medium
+     - Both are given as equations in the plan:
+       ``invalidating_next = !clear & (invalidating | (request & !acknowledge))``,
+       ``acknowledge_next = request & (acknowledge | clear)``.
+     - ECO bench ``+test=reset_ring``, protocol model ``messages_resets``
+   * - 24
+     - The value of INVALIDATE's bits 7 to 1, and a write whose data byte
+       comes at the edge where busy falls, are not stated, so two
+       implementations differ at the ring.
+     - low
+     - Bits 7 to 1 read zero, and a write and a read at one edge both see the
+       value before it.
+     - ECO bench ``+test=ring`` (every read of INVALIDATE is 0x00 or 0x01)
+       and ``+test=protocol`` (a second write while it reads 0 is ignored)
+   * - 25
+     - The eight added flops are not placed on any chain. Appended at a
+       chain's end, a synchronizer's first stage can end the chain.
+     - medium
+     - Each added flop joins the chain of its clock right ahead of the
+       nearest released register of its unit (plan, Invalidation).
+     - ``make eco-scan-shift`` on the ECO layout

@@ -246,6 +246,14 @@ run is the next packet's header.
      - a write requests a snapshot of all counters and is ignored while one
        is in progress. A read returns bit 0 set once the last snapshot is
        complete, which after a ring reset alone can take a few cycles.
+   * - 0x02
+     - INVALIDATE
+     - read, write
+     - 1
+     - a write requests an invalidation of the whole store and is ignored
+       while one is in progress. A read returns bit 0 set once the last
+       invalidation is complete (see Invalidation), and bits 7 to 1 zero.
+       Release 1.0 has no such register, and reads 0x02 as zero.
    * - 0x04 to 0x07
      - HIT
      - read
@@ -295,6 +303,88 @@ and count in the core domain while enabled:
 With all counters enabled, hit + merge + miss equals the number of accepted
 requests once all are answered.
 
+Invalidation
+------------
+
+Nothing but a core reset clears the store in release 1.0. Release 1.1 adds
+an invalidation, so that requests after a rewrite of texture memory are
+answered from the new data. A write of any value to INVALIDATE (0x02)
+sets the register to 0 (in progress). The ring raises its request level at
+the second ``ring_clk`` edge after the data byte, later if the core still
+acknowledges an earlier invalidation. The core starts the invalidation at the
+third ``clk`` edge after the request rises (one more when the synchronizer's
+first stage goes metastable), which we call edge S. We call a request accepted
+at S or earlier, or at the edge after S, an earlier request, and a request
+accepted later a later request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Behaviour
+   * - ``req_ready``
+     - low after every edge from S + 1 to the clear edge C, so the first
+       later request can be accepted at edge C + 2.
+   * - quiet store
+     - The core waits until every earlier request has been looked up, no
+       entry is pending (every fetch that was issued has been filled), no
+       entry is being read (every read pass of a hit or replay has been
+       issued), and the miss queue is empty. Earlier requests are answered
+       exactly as without the invalidation, in any order.
+   * - clear
+     - At edge C every entry becomes invalid. Tags, pseudo-LRU, the banks'
+       content and the counters are unchanged, and no event is counted.
+   * - complete
+     - The acknowledgement crosses back to the ring, and INVALIDATE reads 1
+       from the third ``ring_clk`` edge after C (the fourth when the
+       synchronizer's first stage goes metastable).
+
+Every later request misses, or hits or merges on an entry allocated after
+C, so it is answered only from blocks fetched after C. A fetch issued
+before C has been filled before C and never serves a later request. A
+request accepted after a read of INVALIDATE has returned 1, following the
+write with no ring reset between them, is a later request. A write and a
+read whose data bytes come at one ``ring_clk`` edge both see the register's
+value before that edge. Responses of earlier requests may still leave the texel output
+after C.
+
+The invalidation takes as long as the earlier requests need. It relies on
+the L1 answering every fetch and on ``tex_ready``. An L1 that holds a
+response, or a texel output held off, holds ``req_ready`` low until they go
+on. With nothing in flight, C is the first or second edge after S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write of INVALIDATE while it reads 0
+     - Ignored. The invalidation in progress completes once.
+   * - Write of INVALIDATE after it has read 1
+     - A new invalidation, with all the steps above, even when the store
+       holds no valid entry.
+   * - Request merged on a pending block, accepted at S + 1 or earlier
+     - Earlier request: it is replayed from the fill, before C.
+   * - Miss-queue entry with no victim, waiting at S
+     - Earlier request: its repeated lookup and fill happen before C.
+   * - Core reset during an invalidation, or before the write reaches the
+       core
+     - The reset clears the store. Once the core is out of reset it starts
+       the invalidation again if the ring still requests it. Requests
+       accepted before its new edge S + 2 are earlier requests and are
+       answered first, then the store is cleared and INVALIDATE reads 1.
+       A core reset after the clear and before INVALIDATE reads 1 can make
+       the core run the invalidation once more, with ``req_ready`` low for
+       up to 2 more cycles, and INVALIDATE reads 1 either way.
+   * - Ring reset during an invalidation
+     - INVALIDATE reads 1 (its reset value) from the ring's reset on. An
+       invalidation that the core has started completes in the core. A write
+       whose request had not yet reached the core may be lost, so it must be
+       written again after the ring leaves reset. A new write waits in the
+       ring until the core has dropped the acknowledgement of the old one.
+   * - Snapshot during an invalidation
+     - Independent. Both complete, and counting goes on as usual.
+
 Resets
 ------
 
@@ -317,13 +407,14 @@ falls (see Scan test).
        ``blk_ready``, ``fetch_valid`` and ``tex_valid`` are low while the
        logic is in reset. The ring node and ENABLE are unaffected, and a
        snapshot in progress completes (with the counts since the reset) once
-       the core is out of reset.
+       the core is out of reset, and so does an invalidation.
    * - ``ring_rst_n`` alone
      - ENABLE, the node's packet state and its snapshot copy clear.
        ``ring_out_valid`` is low while the ring is in reset, and bytes in
        flight are lost. The core sees the enables as zero 2 ``clk`` edges
        later, so counting stops, and the counters keep their values. A
        snapshot in progress is abandoned, and the next one completes.
+       INVALIDATE reads 1 (see Invalidation).
    * - Both
      - Both rows above.
 
@@ -339,7 +430,9 @@ In test the tester drives ``clk`` and ``ring_clk`` with a 10 ns cycle, in
 shift and in capture alike. ``scan_mode`` is high for the whole test and
 changes only while both clocks are stopped. With ``scan_mode`` high each
 reset synchronizer passes its pin straight to the reset of its domain, so
-the tester controls reset in capture.
+the tester controls reset in capture. The synchronizer's second stage is a
+scan flop and asserts the reset as well while it holds 0, so a pattern that
+captures out of reset must load that stage with 1.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +456,8 @@ the tester controls reset in capture.
 ``scan_en`` and the scan inputs are ordinary inputs of their clocks and
 change within 4 ns after a rising edge. ``scan_en`` serves the flops of both
 clocks. A reset pin held low in capture resets its domain at the capture
-edge.
+edge. A capture may pulse one clock alone, and the flops of the other
+domain then keep their content.
 
 In scan mode the block's timing has no hold check on the reset pins, which
 reach flop inputs through the bypass. Each reset pin must therefore be stable

@@ -486,6 +486,57 @@ synchronized acknowledge equals the request again (a qualified crossing).
 Both sides compare levels, not edges, so the handshake recovers from either
 reset alone. The ring's packet format and registers are in :doc:`interface`.
 
+Invalidation
+------------
+
+Release 1.1 adds the INVALIDATE register of :doc:`interface`. It is made as
+an ECO on the routed 1.0 layout (see `Release 1.1 ECO`_), so the change is
+kept to a few registers and one gate in front of each changed register.
+
+The ring and the core use a four-phase handshake, so that both levels are low
+whenever no invalidation runs and INVALIDATE can reset to 1:
+
+- Ring domain. A write while the register reads 1 sets ``invalidate_busy``.
+  The request level rises when busy is set, the request is low and the
+  synchronized acknowledge is low. Request and busy fall together when the
+  request is high and the synchronized acknowledge is high. The register
+  reads ``!invalidate_busy``.
+- Core domain, with ``request`` the synchronized request:
+  ``invalidating_next = !clear & (invalidating | (request & !acknowledge))``
+  and ``acknowledge_next = request & (acknowledge | clear)``. A ring reset
+  between S and C therefore leaves the acknowledge low after the clear.
+- ``invalidating`` holds the request input's ``req_ready`` register low.
+- A core reset just after a clear clears the acknowledge while the ring may
+  still see it high, and the core can run the invalidation once more and
+  raise a late acknowledge. That late level falls within 4 ``clk`` edges
+  (3.48 ns) after the request falls, less than the ``ring_clk`` period of
+  4.0 ns before the ring can raise a new request, so a new write never
+  completes on it. The handshake relies on this ratio of the clocks, and
+  the protocol models assume it (:doc:`protocol`).
+- The clear comes in the first cycle in which ``invalidating`` is set,
+  ``req_ready`` is low, the skid buffer is empty, every entry is eligible
+  (neither pending nor read) and every miss-queue entry is free. All of these
+  are registers, so the quiet condition is a plain AND tree. In that cycle no
+  lookup, fill-done or release can occur, and the clear only gates each
+  entry's valid bit.
+
+The valid bits are plain registers with a synchronous reset, not behind a
+clock gate, so the clear reaches them in a cycle with no lookup or store
+event. The added registers are scan flops. Each joins the chain of its own
+clock right ahead of the nearest released register of its unit (chain 16
+for the ring domain), so no chain ends on a synchronizer.
+
+The clear is safe without further checks. An eligible entry has no pending
+fill and no read pass still to issue. The bank words of a released read are
+already on their way to the output queue. An empty miss queue means that no
+retry or replay waits. A request accepted in the last cycle of ``req_ready``
+is in the skid buffer and keeps the store from being quiet.
+
+Request and acknowledge are crossings through ``txd_sync``, like the
+snapshot's. The added gate on the valid bits sits in the tag loop, at the
+register's input, and the loop stays one register-to-register cycle with no
+exception.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -637,3 +688,46 @@ flops, this gives the outline above: a bounding box of 237.384 x 168.480 um
 (39,994 um2), a notch of 94.932 x 84.240 um at the north-east corner, and an
 L of 32,000 um2. The outline does not grow from here. A later RTL change
 needs a reason from a report, a review or a failing test.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is release 1.0 with the invalidation, made as a functional ECO on
+the routed 1.0 database, so that the closed timing, the clock tree, the pins
+and the placement stay. ``rtl/``, ``tb/`` and ``tests/cases/`` stay as
+released. ``make eco-src`` copies them to ``build/eco/src`` and applies
+``eco/rtl.patch`` and ``eco/tb.patch``; ``eco/design.json`` names the copy,
+and ``signoff/txd_eco.toml`` is the ECO's own sign-off configuration, with
+the locked limits, a ``[frozen]`` table against the 1.0 layout and the goals
+of no moved cell and at most 800 added cells.
+
+``make eco-layout`` runs these steps, each from the one before:
+
+- Synthesis of the patched copy with the release's synthesis script (82,545
+  cells against 82,338; the difference is mostly restructuring far from the
+  change, which the ECO does not carry).
+- ``flow/txd/eco_patch.py`` finds what changed. Synthesis restructures logic
+  away from an RTL change, so nets are matched by function: both netlists
+  are simulated on one set of 4,096 random patterns of registers, macro
+  outputs and input ports. A register changes when its input's values differ
+  or depend on an added register. Its input cone is copied from the patched
+  synthesis down to nets whose values a routed net already shows and that
+  depend on no added register. For the invalidation that is 154 cells: the 8
+  registers of the handshake, the quiet AND tree, and one gate each in front
+  of the 64 valid bits, ``req_ready`` and ``ring_out_data[0]``.
+- ``flow/txd/eco_invalidate.tcl`` reads the 1.0 database, takes the fill out,
+  creates the patch, and starts each added cell at the mean of the released
+  cells that it connects to. Each added register becomes a scan flop and is
+  stitched into the chain right ahead of the nearest released register of
+  its unit and clock. After legalization it takes the clock leaf of the
+  nearest released register of its clock in any unit. Released cells
+  are locked for legalization and set dont_touch for repair, so only added
+  cells move or change size. Repair then buffers and pads what the change
+  broke, the changed nets are routed incrementally, and the released fill
+  returns wherever no added cell covers it.
+
+The same patch applied to the released synthesized netlist gives the ECO's
+synthesized netlist (``build/eco/netlist/txd.v``), which sign-off compares
+with the final one. The equivalence of the ECO layout with the patched RTL is
+the proof of the whole patch, since a wrong match by function could only pass the random
+patterns. The figures of each run are in ``runs/eco_invalidate.rst``.

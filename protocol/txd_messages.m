@@ -16,6 +16,11 @@ const
   VARIANT: 0;
   FILL_DONE_DIRECT: 1;      -- fill-done reaches the miss queue on its own path
   HIT_HOLDS_NO_READER: 2;   -- a hit does not count as a reader
+  CLEAR_IGNORES_FILLS: 3;   -- the clear waits only for reads of valid entries
+  RAISE_IGNORES_CORE: 4;    -- the ring raises a new request on its synchronized acknowledge alone
+
+  INVALIDATION: true;
+  RESETS: false;            -- core and ring resets at any time
 
 type
   way_t: 0..WAYS-1;
@@ -42,6 +47,14 @@ type
     slot: slot_t;           -- rewrite and free
     way: way_t;             -- allocated write and rewrite, wake
     key: key_t;             -- write
+    later: boolean;         -- write
+  end;
+
+  -- A later request must be answered from a block fetched after the last
+  -- write of texture memory.
+  request_rec: record
+    key: key_t;
+    later: boolean;
   end;
 
   way_rec: record
@@ -55,17 +68,20 @@ type
     state: slot_state_t;
     way: way_t;
     key: key_t;
+    later: boolean;
   end;
 
   read_rec: record
     valid: boolean;
     way: way_t;
     key: key_t;
+    later: boolean;
   end;
 
   block_rec: record
     valid: boolean;
     key: key_t;
+    stale: boolean;         -- L1 only, set when the L1 took the fetch before the last write
   end;
 
   fill_rec: record
@@ -73,11 +89,13 @@ type
     way: way_t;
     key: key_t;
     beat: beat_t;
+    stale: boolean;
   end;
 
   content_rec: record
     key: key_t;
     complete: boolean;
+    stale: boolean;
   end;
 
 var
@@ -86,7 +104,8 @@ var
   plru: way_t;
 
   -- REQUEST PORT INTO THE TAG UNIT
-  requests: array [request_index_t] of key_t;
+  requests: array [request_index_t] of request_rec;
+  req_open: boolean;            -- req_ready not held by an invalidation
   request_count: request_count_t;
 
   -- TAG UNIT TO MISS QUEUE
@@ -113,6 +132,20 @@ var
   content: array [way_t] of content_rec;
 
   inflight: inflight_t;
+
+  -- REGISTER RING
+  ring_busy: boolean;           -- INVALIDATE reads 0
+  ring_request: boolean;
+  ring_ack_seen: boolean;
+  ring_in_reset: boolean;
+
+  -- CORE SIDE OF THE INVALIDATION
+  request_seen: boolean;
+  invalidating: boolean;
+  acknowledge: boolean;
+
+  -- TEXTURE MEMORY
+  cleared: boolean;             -- store cleared since the last write of texture memory
 
 -- FUNCTIONS
 function eligible(w: way_t): boolean;
@@ -204,6 +237,18 @@ begin
   return false;
 end;
 
+function store_quiet(): boolean;
+begin
+  if !invalidating | req_open | request_count > 0 | channel_count > 0 then
+    return false;
+  end;
+  if VARIANT = CLEAR_IGNORES_FILLS then
+    return forall w: way_t do ways[w].valid -> ways[w].readers = 0 end &
+           forall s: slot_t do slots[s].state = SLOT_FREE | slots[s].state = SLOT_WAITING end;
+  end;
+  return forall w: way_t do eligible(w) end & free_slots() = SLOTS;
+end;
+
 function oldest(candidate: array [slot_t] of boolean; var found: boolean): slot_t;
 var pick: slot_t;
 begin
@@ -230,6 +275,7 @@ begin
   slots[s].state := SLOT_FREE;
   undefine slots[s].way;
   undefine slots[s].key;
+  undefine slots[s].later;
   for t: slot_t do
     undefine older[s][t];
     undefine older[t][s];
@@ -237,7 +283,7 @@ begin
 end;
 
 -- Lookup of one request or retry, as the tag unit does it in one step
-procedure lookup(key: key_t; retry: boolean; slot: slot_t);
+procedure lookup(key: key_t; later: boolean; retry: boolean; slot: slot_t);
 var
   matched: boolean;
   match_way: way_t;
@@ -285,6 +331,7 @@ begin
     hits[h].valid := true;
     hits[h].way := match_way;
     hits[h].key := key;
+    hits[h].later := later;
     if VARIANT != HIT_HOLDS_NO_READER then
       assert ways[match_way].readers < READER_MAX "reader count never overflows";
       ways[match_way].readers := ways[match_way].readers + 1;
@@ -313,6 +360,8 @@ begin
       assert !fetches[victim].valid & !l1[victim].valid "one fetch per entry";
       fetches[victim].valid := true;
       fetches[victim].key := key;
+      undefine fetches[victim].stale;
+      undefine content[victim].stale;
       m.allocated := true;
       m.way := victim;
     else
@@ -324,16 +373,18 @@ begin
     else
       m.kind := MSG_WRITE;
       m.key := key;
+      m.later := later;
     end;
     send(m);
   end;
 end;
 
 -- RESET
-startstate "reset"
+-- A core reset clears every valid bit, queue and request in flight, and the
+-- L1 drops the outstanding fetches with it. Tags and bank content stay.
+procedure core_reset();
 begin
   for w: way_t do
-    undefine ways[w].key;
     ways[w].valid := false;
     ways[w].pending := false;
     ways[w].readers := 0;
@@ -342,19 +393,23 @@ begin
     fill_done_direct[w] := false;
     fetches[w].valid := false;
     undefine fetches[w].key;
+    undefine fetches[w].stale;
     l1[w].valid := false;
     undefine l1[w].key;
-    undefine content[w];
+    undefine l1[w].stale;
+    undefine content[w].stale;
   end;
   plru := 0;
   undefine requests;
   request_count := 0;
+  req_open := true;
   undefine channel;
   channel_count := 0;
   for s: slot_t do
     slots[s].state := SLOT_FREE;
     undefine slots[s].way;
     undefine slots[s].key;
+    undefine slots[s].later;
   end;
   undefine older;
   replay_done_sent := false;
@@ -362,12 +417,38 @@ begin
     hits[h].valid := false;
     undefine hits[h].way;
     undefine hits[h].key;
+    undefine hits[h].later;
   end;
   fill.valid := false;
   undefine fill.way;
   undefine fill.key;
   undefine fill.beat;
+  undefine fill.stale;
   inflight := 0;
+  request_seen := false;
+  invalidating := false;
+  acknowledge := false;
+  cleared := true;
+end;
+
+startstate "reset"
+begin
+  for w: way_t do
+    undefine ways[w].key;
+    undefine content[w];
+  end;
+  core_reset();
+  ring_busy := false;
+  ring_request := false;
+  ring_ack_seen := false;
+  ring_in_reset := false;
+end;
+
+rule "core reset"
+  RESETS
+==>
+begin
+  core_reset();
 end;
 
 -- REQUEST PORT
@@ -375,11 +456,13 @@ end;
 -- for every request ahead of it that may still need one.
 ruleset k: key_t do
 rule "accept request"
+  req_open &
   request_count < REQUESTS &
   free_slots() > request_count + writes_in_channel()
 ==>
 begin
-  requests[request_count] := k;
+  requests[request_count].key := k;
+  requests[request_count].later := cleared;
   request_count := request_count + 1;
   inflight := inflight + 1;
 end;
@@ -390,15 +473,15 @@ end;
 rule "tag looks up a request"
   request_count > 0 & exists h: hit_index_t do !hits[h].valid end
 ==>
-var key: key_t;
+var request: request_rec;
 begin
-  key := requests[0];
+  request := requests[0];
   for i: request_index_t do
     if i + 1 < request_count then requests[i] := requests[i + 1]; end;
   end;
   request_count := request_count - 1;
   undefine requests[request_count];
-  lookup(key, false, 0);
+  lookup(request.key, request.later, false, 0);
 end;
 
 ruleset s: slot_t do
@@ -408,7 +491,7 @@ rule "tag looks up a retry"
   exists h: hit_index_t do !hits[h].valid end
 ==>
 begin
-  lookup(slots[s].key, true, s);
+  lookup(slots[s].key, slots[s].later, true, s);
 end;
 end;
 
@@ -477,6 +560,7 @@ begin
       end;
     end;
     slots[new_slot].key := m.key;
+    slots[new_slot].later := m.later;
     if m.allocated then
       slots[new_slot].state := SLOT_WAITING;
       slots[new_slot].way := m.way;
@@ -566,12 +650,15 @@ rule "store reads a hit"
 ==>
 begin
   assert content[hits[h].way].complete & content[hits[h].way].key = hits[h].key "hit reads a filled entry of its key";
+  assert ways[hits[h].way].valid "read finds its entry valid";
+  assert hits[h].later -> !content[hits[h].way].stale "later request reads a block fetched after the write";
   if VARIANT != HIT_HOLDS_NO_READER then
     releases[hits[h].way] := releases[hits[h].way] + 1;
   end;
   hits[h].valid := false;
   undefine hits[h].way;
   undefine hits[h].key;
+  undefine hits[h].later;
   inflight := inflight - 1;
 end;
 end;
@@ -582,6 +669,8 @@ rule "store reads a replay"
 ==>
 begin
   assert content[slots[s].way].complete & content[slots[s].way].key = slots[s].key "replay reads a filled entry of its key";
+  assert ways[slots[s].way].valid "read finds its entry valid";
+  assert slots[s].later -> !content[slots[s].way].stale "later request reads a block fetched after the write";
   releases[slots[s].way] := releases[slots[s].way] + 1;
   replay_done_sent := true;
   inflight := inflight - 1;
@@ -596,6 +685,7 @@ begin
   assert ways[w].pending & ways[w].key = fill.key "fill goes to a pending entry of its key";
   content[w].key := fill.key;
   content[w].complete := fill.beat = BEATS - 1;
+  content[w].stale := fill.stale;
   if fill.beat = BEATS - 1 then
     fill_done_sent[w] := true;
     if VARIANT = FILL_DONE_DIRECT then fill_done_direct[w] := true; end;
@@ -603,6 +693,7 @@ begin
     undefine fill.way;
     undefine fill.key;
     undefine fill.beat;
+    undefine fill.stale;
   else
     fill.beat := fill.beat + 1;
   end;
@@ -616,6 +707,7 @@ rule "front end sends a fetch"
 ==>
 begin
   l1[w] := fetches[w];
+  l1[w].stale := false;
   fetches[w].valid := false;
   undefine fetches[w].key;
 end;
@@ -632,9 +724,118 @@ begin
   fill.way := w;
   fill.key := l1[w].key;
   fill.beat := 0;
+  fill.stale := l1[w].stale;
   l1[w].valid := false;
   undefine l1[w].key;
+  undefine l1[w].stale;
 end;
+end;
+
+-- SOFTWARE AND REGISTER RING
+-- Texture memory is rewritten just before the write of INVALIDATE, which is
+-- the latest that software may do it.
+rule "texture memory and INVALIDATE written"
+  INVALIDATION & !ring_in_reset & !ring_busy
+==>
+begin
+  for w: way_t do
+    if !isundefined(content[w].stale) then content[w].stale := true; end;
+    if l1[w].valid then l1[w].stale := true; end;
+  end;
+  if fill.valid then fill.stale := true; end;
+  for i: request_index_t do
+    if i < request_count then requests[i].later := false; end;
+  end;
+  for i: channel_index_t do
+    if i < channel_count & channel[i].kind = MSG_WRITE then channel[i].later := false; end;
+  end;
+  for s: slot_t do
+    if slots[s].state != SLOT_FREE then slots[s].later := false; end;
+  end;
+  for h: hit_index_t do
+    if hits[h].valid then hits[h].later := false; end;
+  end;
+  cleared := false;
+  ring_busy := true;
+end;
+
+-- A core reset just after a clear can restart the invalidation from the
+-- request that the core still sees, and raise the acknowledge after the ring
+-- has completed. That acknowledge falls within 4 clk edges (3.5 ns) of the
+-- request, before the next ring_clk edge, so the ring waits for it here.
+rule "ring raises the request"
+  !ring_in_reset & ring_busy & !ring_request & !ring_ack_seen & (!acknowledge | VARIANT = RAISE_IGNORES_CORE)
+==>
+begin
+  ring_request := true;
+end;
+
+-- The ring may act on an acknowledge that the core has dropped since, so the
+-- copy and the completion are separate steps.
+rule "ring synchronizes the acknowledge"
+  !ring_in_reset & ring_ack_seen != acknowledge
+==>
+begin
+  ring_ack_seen := acknowledge;
+end;
+
+rule "ring completes the invalidation"
+  !ring_in_reset & ring_busy & ring_request & ring_ack_seen
+==>
+begin
+  assert cleared "INVALIDATE reads 1 only after a clear that follows the write";
+  ring_busy := false;
+  ring_request := false;
+end;
+
+-- The ring reset lasts at least 4 ring_clk cycles, long enough for the core
+-- to see the request low and drop its acknowledge.
+rule "ring enters reset"
+  RESETS & !ring_in_reset
+==>
+begin
+  ring_busy := false;
+  ring_request := false;
+  ring_ack_seen := false;
+  ring_in_reset := true;
+end;
+
+rule "ring leaves reset"
+  ring_in_reset & !request_seen & !acknowledge
+==>
+begin
+  ring_in_reset := false;
+end;
+
+-- CORE SIDE OF THE INVALIDATION
+-- The start and the hold of req_ready are one step. A request accepted at
+-- the edge after the start is no different here from one accepted before it.
+rule "core synchronizes the request"
+  request_seen != ring_request
+==>
+begin
+  request_seen := ring_request;
+  if request_seen & !acknowledge & !invalidating then
+    invalidating := true;
+    req_open := false;
+  end;
+  if !request_seen then
+    acknowledge := false;
+  end;
+end;
+
+rule "core clears the store"
+  store_quiet()
+==>
+begin
+  for w: way_t do
+    ways[w].valid := false;
+    if !ways[w].pending then undefine content[w].stale; end;
+  end;
+  invalidating := false;
+  acknowledge := request_seen;
+  req_open := true;
+  cleared := true;
 end;
 
 -- OWNERSHIP
@@ -655,12 +856,19 @@ invariant "pending entry has one fetch record"
                        (fill_done_sent[w] ? 1 : 0) = 1)
   end;
 
+-- DATA
+invariant "after the clear every valid entry holds a block fetched after the write"
+  cleared -> forall w: way_t do ways[w].valid -> !content[w].stale end;
+
 -- ORDER AND COMPLETION
 invariant "every accepted request is held exactly once"
   inflight = held_requests();
 
 liveness "every request can be answered"
   inflight = 0;
+
+liveness "every invalidation completes"
+  !ring_busy & !invalidating;
 
 -- REACHABILITY
 cover "no victim" exists s: slot_t do slots[s].state = SLOT_UNALLOCATED end;
@@ -669,3 +877,7 @@ cover "eviction of a filled way" exists w: way_t do evicted(w) end;
 cover "miss queue full" free_slots() = 0;
 cover "two responses outstanding" l1[0].valid & l1[1].valid;
 cover "fill-done and a write in flight together" channel_count > 0 & exists w: way_t do fill_done_sent[w] end;
+cover "invalidation waits on a merged fill" invalidating & !req_open & exists w: way_t do ways[w].pending & ways[w].readers >= 2 end;
+cover "invalidation waits on a no-victim entry" invalidating & !req_open & exists s: slot_t do slots[s].state = SLOT_UNALLOCATED end;
+cover "invalidation meets an old block on its way" invalidating & fill.valid & fill.stale;
+cover "invalidation meets a ring reset" ring_in_reset & invalidating;

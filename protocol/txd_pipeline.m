@@ -17,6 +17,10 @@ const
   RETRY_REOFFER: 4;         -- a retry may be offered in the cycle after it was taken
   REPLAY_REOFFER: 5;        -- a replay finished this cycle may be offered again
   RETRY_NEEDS_FREE_WAY: 6;  -- retries wait for a way that is neither valid nor pending
+  CLEAR_IGNORES_FILLS: 7;   -- the clear waits only for reads of valid entries
+  NO_READY_HOLD: 8;         -- invalidating does not hold req_ready low
+
+  INVALIDATION: true;
 
 type
   way_t: 0..WAYS-1;
@@ -116,6 +120,13 @@ var
   -- REQUESTS ACCEPTED AND NOT YET ANSWERED
   inflight: inflight_t;
 
+  -- INVALIDATION
+  request_seen: boolean;        -- synchronized request from the ring
+  invalidating: boolean;
+  acknowledge: boolean;
+  started: boolean;             -- the invalidation started at the last edge
+  clear_age: 0..2;              -- edges since the last clear, saturating
+
 -- FUNCTIONS
 function eligible(w: way_t): boolean;
 begin
@@ -172,6 +183,19 @@ begin
   if l1[w].busy then n := n + 1; end;
   if fill.valid & fill.way = w then n := n + 1; end;
   return n;
+end;
+
+-- Quiet condition of the clear, an AND of registers
+function store_quiet(): boolean;
+begin
+  if !invalidating | req_ready | head.valid | skid.valid then
+    return false;
+  end;
+  if VARIANT = CLEAR_IGNORES_FILLS then
+    return forall w: way_t do ways[w].valid -> ways[w].readers = 0 end &
+           forall s: slot_t do slots[s].state = SLOT_FREE | slots[s].state = SLOT_WAITING end;
+  end;
+  return forall w: way_t do eligible(w) end & free_slots() = SLOTS;
 end;
 
 -- A way allocated again after it held another block
@@ -256,15 +280,23 @@ begin
   undefine fill.key;
   undefine fill.beat;
   inflight := 0;
+  request_seen := false;
+  invalidating := false;
+  acknowledge := false;
+  started := false;
+  clear_age := 2;
 end;
 
 -- ONE CLOCK CYCLE
 -- The parameters are the inputs of the cycle: a new request and its key,
 -- the store's last pass of the S2 hit or of the replay, a forced retry slot,
--- the L1 taking a fetch, an L1 response for one entry, and a fill beat grant.
+-- the L1 taking a fetch, an L1 response for one entry, a fill beat grant, and
+-- the synchronized invalidation request of the next cycle. The request rises
+-- only while the acknowledge is low and may fall at any time (ring reset).
 ruleset req_key: 0..KEYS; s2_done: boolean; replay_done: boolean; force: boolean;
-        l1_take: boolean; response: 0..WAYS; grant: boolean do
+        l1_take: boolean; response: 0..WAYS; grant: boolean; request_next: boolean do
 rule "cycle"
+  (request_next -> (INVALIDATION & (request_seen | !acknowledge))) &
   (req_key < KEYS -> req_ready) &
   (s2_done -> s2.valid) &
   (replay_done -> (replay_valid & !s2_done)) &
@@ -311,6 +343,8 @@ var
   ready_margin: 0..8;
   incoming: request_rec;
   victim_available: boolean;
+  clearing: boolean;
+  invalidating_now: boolean;
 begin
   -- STORE EVENTS
   fill_done := grant & fill.beat = BEATS - 1;
@@ -340,6 +374,8 @@ begin
     assert ways[release_way].readers > 0 "reader count never underflows";
   end;
   victim_available := set_has_victim();
+  clearing := store_quiet();
+  invalidating_now := invalidating;
 
   -- ANSWERS
   if s2_done then
@@ -423,9 +459,23 @@ begin
     write_state := SLOT_UNALLOCATED;
   end;
 
+  -- CLEAR CYCLE
+  if clearing then
+    assert !advance "no lookup in the clear cycle";
+    assert !fill_done "no fill-done in the clear cycle";
+    assert !release "no release in the clear cycle";
+    assert fetch_count = 0 & !fill.valid & forall w: way_t do !l1[w].busy end "no fetch outstanding at the clear";
+  end;
+
   -- REQUEST INPUT
   count := occupancy();
   accept := req_key < KEYS & req_ready;
+  if accept & invalidating then
+    assert started "no request accepted after S + 1 until the clear";
+  end;
+  if accept then
+    assert clear_age != 0 "no request accepted at C + 1";
+  end;
   if accept then
     assert inflight < INFLIGHT_MAX "request count fits the model";
     inflight := inflight + 1;
@@ -463,6 +513,9 @@ begin
     ways[use_way].pending := true;
     ways[use_way].readers := 1;
     plru := WAYS - 1 - use_way;
+  end;
+  if clearing then
+    for w: way_t do ways[w].valid := false; end;
   end;
 
   -- S2
@@ -571,9 +624,25 @@ begin
   ready_margin := count + 1;
   if accept then ready_margin := ready_margin + 1; end;
   if taken_prev & VARIANT != NO_READY_LAG then ready_margin := ready_margin + 1; end;
-  req_ready := count_next <= 1 & free_count >= ready_margin;
+  req_ready := count_next <= 1 & free_count >= ready_margin & (!invalidating_now | VARIANT = NO_READY_HOLD);
   taken_prev := head_taken;
   free_count := free_now;
+
+  -- INVALIDATION AT THE EDGE
+  started := false;
+  if clearing then
+    invalidating := false;
+    acknowledge := request_seen;
+    clear_age := 0;
+  else
+    if !invalidating & request_seen & !acknowledge then
+      invalidating := true;
+      started := true;
+    end;
+    acknowledge := acknowledge & request_seen;
+    if clear_age < 2 then clear_age := clear_age + 1; end;
+  end;
+  request_seen := request_next;
 
   -- FETCH QUEUE, L1 AND FILL
   if l1_take then
@@ -671,6 +740,9 @@ invariant "buffered requests have a miss-queue entry"
 liveness "every request can be answered"
   inflight = 0;
 
+liveness "every invalidation completes"
+  !invalidating;
+
 -- REACHABILITY
 cover "no victim" exists s: slot_t do slots[s].state = SLOT_UNALLOCATED end;
 cover "retry waits behind a busy head" retry_aged & head.valid;
@@ -679,3 +751,8 @@ cover "miss queue full" free_slots() = 0;
 cover "merge" exists w: way_t do references(w) >= 2 & ways[w].pending end;
 cover "skid buffer full" head.valid & skid.valid;
 cover "hit while the other way fills" s2.valid & exists w: way_t do ways[w].pending end;
+cover "invalidation clears at S + 1" started & store_quiet();
+cover "invalidation accepts a request at S + 1" started & req_ready;
+cover "invalidation waits on a merged fill" invalidating & exists w: way_t do ways[w].pending & references(w) >= 2 end;
+cover "invalidation waits on a no-victim entry" invalidating & exists s: slot_t do slots[s].state = SLOT_UNALLOCATED end;
+cover "invalidation lets a request in at C + 2" clear_age = 1 & req_ready;
