@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/handoff.mk
 include flow/handoff.mk
+include flow/invalidate.mk
 
 .PHONY: help vectors model-check model bench bench-mutants early floorplan-gate ci clean
 
@@ -44,8 +45,8 @@ floorplan-gate: place
 	-TXD_BUILD=$(TXD_BUILD) openroad -exit scripts/check_floorplan.tcl > $(TXD_BUILD)/place/floorplan_check.log 2>&1
 	$(PYTHON) scripts/pending_gate.py floorplan_ $(TXD_BUILD)/place/floorplan_check.log signoff/pending
 
-# CI: bench, the flow at full size, early sign-off and the floorplan targets
-ci: model-check bench-mutants early floorplan-gate route-gate equiv
+# CI: bench, the flow at full size, early sign-off and the floorplan targets, then the release 1.1 ECO's bench and stage
+ci: model-check bench-mutants early floorplan-gate route-gate equiv eco-bench-mutants eco-route-gate
 
 clean:
 	rm -rf build/txd build/signoff build/protocol

@@ -8,19 +8,22 @@ RTL_FILES := $(shell sed -n '/"files"/,/\]/{p;/\]/q}' design.json | grep -o '"[^
 FLOW_COMMON := design.json flow/txd/config.tcl flow/txd/setup.tcl $(wildcard flow/lib/*.tcl) constraints/txd_func.sdc \
   constraints/txd_shift.sdc
 
-# stage_run FOLDER, INPUTS, VERSION, COMMAND
-define stage_run
-	@mkdir -p $(TXD_BUILD)/$(1)
-	@inputs=$$( (echo "$(3)"; sha256sum $(2)) | sha256sum | cut -c1-64); \
-	if [ -f $(TXD_BUILD)/$(1)/stamp ] && [ "$$(cat $(TXD_BUILD)/$(1)/stamp)" = "$$inputs" ]; then \
-	  echo "$(1): inputs unchanged"; \
+# stage_in BUILD, FOLDER, INPUTS, VERSION, COMMAND
+define stage_in
+	@mkdir -p $(1)/$(2)
+	@inputs=$$( (echo "$(4)"; sha256sum $(3)) | sha256sum | cut -c1-64); \
+	if [ -f $(1)/$(2)/stamp ] && [ "$$(cat $(1)/$(2)/stamp)" = "$$inputs" ]; then \
+	  echo "$(2): inputs unchanged"; \
 	else \
-	  rm -f $(TXD_BUILD)/$(1)/stamp; \
-	  echo "$(1): log in $(TXD_BUILD)/$(1)/$(1).log"; \
-	  ( $(4) ) > $(TXD_BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(TXD_BUILD)/$(1)/$(1).log; exit 1; }; \
-	  echo "$$inputs" > $(TXD_BUILD)/$(1)/stamp; \
+	  rm -f $(1)/$(2)/stamp; \
+	  echo "$(2): log in $(1)/$(2)/$(2).log"; \
+	  ( $(5) ) > $(1)/$(2)/$(2).log 2>&1 || { tail -20 $(1)/$(2)/$(2).log; exit 1; }; \
+	  echo "$$inputs" > $(1)/$(2)/stamp; \
 	fi
 endef
+
+# stage_run FOLDER, INPUTS, VERSION, COMMAND
+stage_run = $(call stage_in,$(TXD_BUILD),$(1),$(2),$(3),$(4))
 
 .PHONY: synth floorplan place cts route eco finish floorplan-check picture
 
@@ -58,11 +61,13 @@ LAYOUT_DIR = $(TXD_BUILD)/layout
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-GDS_MERGE = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(LAYOUT_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(LAYOUT_DIR) && \
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txd -rd in_def=$(LAYOUT_DIR)/final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(LAYOUT_DIR)/final.gds \
-	  -rd tech_file=$(LAYOUT_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+# gds_merge FOLDER: final.def of FOLDER into final.gds
+gds_merge = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(1) && \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txd -rd in_def=$(1)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(1)/final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+GDS_MERGE = $(call gds_merge,$(LAYOUT_DIR))
 
 finish: eco
 	$(call stage_run,layout,$(FLOW_COMMON) $(PNR_TOOL_FILES) flow/txd/finish.tcl \
