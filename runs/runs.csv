@@ -24,3 +24,6 @@ closure_f5_bank_buffer_halfway,cts,25.8,0.0,2.3,,,20991.3,RTL frozen 82338 cells
 closure_f6_bank_slew_guard,layout,17.4,0.0,2.1,0 (2092 over adjusted),0,20949.2,RTL frozen 82338 cells,bank moves held within 10 ps of the clock slew limit; ECO sizes up one clock driver; 90142 placed cells (1197 hold); hold_and_added_cells.rst
 closure_f6_signoff,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,whole sign-off on the layout of closure_f6_bank_slew_guard from a clean checkout: SIGNOFF PASS with --record (28 checks); hold +0.6 ps FF; IR 1.63%; sign-off cell area 15355.7 um2 without the banks; signoff_closure.rst
 release_101_signoff,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,--release run on the layout of closure_f6_bank_slew_guard with the corrected views: SIGNOFF PASS (29 checks); release_1_0_1.rst
+eco11,layout,17.4,0.0,2.1,,0,20970.3,patched RTL 82545 cells,invalidation ECO on the routed 1.0 database: 154 patch cells and 53 of repair added; no released cell moved or resized; eco_invalidate.rst
+eco11_signoff,signoff,21.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,whole sign-off with --record on eco11: SIGNOFF FAIL (26 passed; frozen exception pattern; equiv undecided on 320 lane registers against the fresh synthesis; clock-pin slew 65.2/60 ps at TT on an added flop); eco_invalidate.rst
+eco11_fix,signoff,21.5,0.0,0.6,,,20970.3,patched RTL 82545 cells,clock leaf after legalization and the patched released netlist as the ECO's synthesis: frozen equiv rtl clocks slack electrical PASS in a run of those checks; tag loop +60.6 ps; no whole run; eco_invalidate.rst

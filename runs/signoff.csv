@@ -15,3 +15,19 @@ txd,setup_slack_ns,0.021479
 txd,synth_cells,82322
 txd,timed_endpoints,111172
 txd,wire_length_um,868845
+txd-eco,bench_fill_texels_per_lane_cycle,1
+txd-eco,bench_hit_latency_cycles,5
+txd-eco,bench_hit_texels_per_cycle,16
+txd-eco,cell_area_um2,15376.7
+txd-eco,core_area_um2,39122.5
+txd-eco,die_area_um2,39994.5
+txd-eco,excepted_endpoints,25568
+txd-eco,exceptions,21
+txd-eco,hold_slack_ns,0.00063
+txd-eco,max_delays_ns,0.87
+txd-eco,period_ns,0.87
+txd-eco,power_mw,97.6001
+txd-eco,setup_slack_ns,0.021479
+txd-eco,synth_cells,82529
+txd-eco,timed_endpoints,111278
+txd-eco,wire_length_um,872000
