@@ -391,8 +391,15 @@ def write_netlist(source, target, edits, clocks):
         master, pins = cells[name]
         connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in pins)
         body.append(f"  {master} {verilog_name(name)} ({connections});")
+    # The wires are declared before any use, right after the top module's port list; the cells go at its end
+    header = re.search(r"^module\s+\S+\s*\(.*?\);\n", text, re.S | re.M)
+    if header is None:
+        raise PatchError(f"{source}: no module header")
+    declarations = body[:1 + len(wires)]
+    instances = body[1 + len(wires):]
     position = text.rindex("endmodule")
-    text = text[:position] + "\n".join(body) + "\n" + text[position:]
+    text = text[:position] + "\n".join(instances) + "\n" + text[position:]
+    text = text[:header.end()] + "\n".join(declarations) + "\n" + text[header.end():]
     with open(target, "w") as handle:
         handle.write(text)
 
