@@ -43,12 +43,7 @@ mkdir -p "$work/in"
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}"
 
 # NETLIST WITHOUT SCAN OUTPUTS
-sed -e '/^module txd (/,/);/{/^ *scan_out,$/d}' -e 's/^ output \[16:0\] scan_out;/ wire [16:0] scan_out;/' \
-  "$netlist" > "$work/in/net.v"
-if grep -q '^ *output .*scan_out' "$work/in/net.v" || ! grep -q '^ wire \[16:0\] scan_out;' "$work/in/net.v"; then
-  echo "equiv: scan_out not taken off $netlist" >&2
-  exit 4
-fi
+python3 "$(dirname "$(realpath "$0")")/strip_scan_out.py" "$netlist" "$work/in/net.v"
 
 # JOB
 join() {
