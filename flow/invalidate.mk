@@ -66,8 +66,24 @@ ECO_HANDOFF = HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_SYNTH=$(ECO_BUILD)/synth HAND
 eco-route-gate: eco-layout
 	$(MAKE) --no-print-directory route-gate $(ECO_HANDOFF)
 
+# EQUIVALENCE OF THE ECO
+# The ECO's final netlist against the synthesis of the patched RTL, register by register, and that synthesis
+# against the patched RTL. Then the first check is run once on a bad input, the final netlist with one added
+# AND3 turned into an OR3, and must find the difference (exit 1) there.
+ECO_EQUIV_FAULT_CELL = eco11_c95
 eco-equiv: eco-layout
-	$(MAKE) --no-print-directory equiv $(ECO_HANDOFF)
+	$(EQUIV_NETLISTS_RUN) $(ECO_BUILD)/synth/txd.v $(ECO_LAYOUT)/final.v $(ECO_BUILD)/equiv_netlist
+	@test -d $(ECO_BUILD)/synth/stages || { echo "eco-equiv: no synthesis stages in $(ECO_BUILD)/synth"; exit 1; }
+	$(EQUIV_RUN) $(ECO_BUILD)/synth/txd.v $(ECO_BUILD)/synth/stages $(ECO_BUILD)/equiv_rtl $(ECO_RTL_FILES)
+	@mkdir -p $(ECO_BUILD)/equiv_fault/netlist
+	sed 's/^\( *\)AND3x1_ASAP7_75t_\(S\?L\) $(ECO_EQUIV_FAULT_CELL) /\1OR3x1_ASAP7_75t_\2 $(ECO_EQUIV_FAULT_CELL) /' \
+	  $(ECO_LAYOUT)/final.v > $(ECO_BUILD)/equiv_fault/netlist/final.v
+	@test $$(diff $(ECO_LAYOUT)/final.v $(ECO_BUILD)/equiv_fault/netlist/final.v | grep -c '^>') -eq 1 \
+	  || { echo "eco-equiv: the fault was not planted on $(ECO_EQUIV_FAULT_CELL)"; exit 1; }
+	$(EQUIV_NETLISTS_RUN) $(ECO_BUILD)/synth/txd.v $(ECO_BUILD)/equiv_fault/netlist/final.v $(ECO_BUILD)/equiv_fault/run \
+	  > $(ECO_BUILD)/equiv_fault/run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "eco-equiv: the planted fault was found (exit 1)"; \
+	  else echo "eco-equiv: the planted fault gave exit $$status, not 1"; exit 1; fi
 
 # CI: the ECO's bench with mutants and coverage, the ECO stage and its route gate
 eco-ci: eco-bench-mutants eco-route-gate
