@@ -728,6 +728,9 @@ of no moved cell and at most 800 added cells.
 
 The same patch applied to the released synthesized netlist gives the ECO's
 synthesized netlist (``build/eco/netlist/txd.v``), which sign-off compares
-with the final one. The equivalence of the ECO layout with the patched RTL is
-the proof of the whole patch, since a wrong match by function could only pass the random
-patterns. The figures of each run are in ``runs/eco_invalidate.rst``.
+with the final one. The proof of the whole patch, since a wrong match by
+function could pass the random patterns, is ``make eco-equiv``: the ECO's
+final netlist equal, register by register, to the synthesis of the patched
+RTL, and that synthesis equal to the patched RTL. It also plants one wrong
+gate in a copy of the final netlist and passes only when the difference is
+found. The figures of each run are in ``runs/eco_invalidate.rst``.

@@ -104,12 +104,20 @@ eco-scan-shift: eco-layout
 eco-xcheck: eco-src
 	$(MAKE) --no-print-directory xcheck $(ECO_HANDOFF)
 
-# The ECO has no placed stage, so the targets are held on its routed DEF, where the tree and the hold buffers
-# already count into the regions; each miss is held to signoff/pending under eco_floorplan_
+# The targets are those of the placed design. The ECO has no placed stage and moves and removes no cell, so its
+# placed design is the released placed DEF with every cell that the ECO adds, at the place that the ECO gives it
+# (its routed DEF against the released routed DEF). The added flops are stitched into the chains only in the
+# routed DEF, so the chains and the routing layers are judged there. Each miss is held to signoff/pending under
+# eco_floorplan_
+ECO_FLOORPLAN_ROUTED_ITEMS = scan layers
 eco-floorplan-check: eco-layout
-	-CHECK_DEF=$(ECO_LAYOUT)/final.def TXD_BUILD=$(TXD_BUILD) openroad -exit scripts/check_floorplan.tcl \
-	  > $(ECO_BUILD)/floorplan_check.log 2>&1
-	$(PYTHON) scripts/pending_gate.py eco_floorplan_ $(ECO_BUILD)/floorplan_check.log signoff/pending
+	-CHECK_ADDED_DEF=$(ECO_LAYOUT)/final.def CHECK_BASE_DEF=$(TXD_BUILD)/layout/final.def \
+	  CHECK_EXCEPT="$(ECO_FLOORPLAN_ROUTED_ITEMS)" TXD_BUILD=$(TXD_BUILD) openroad -exit scripts/check_floorplan.tcl \
+	  > $(ECO_BUILD)/floorplan_check_placed.log 2>&1
+	-CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_ONLY="$(ECO_FLOORPLAN_ROUTED_ITEMS)" TXD_BUILD=$(TXD_BUILD) \
+	  openroad -exit scripts/check_floorplan.tcl > $(ECO_BUILD)/floorplan_check_routed.log 2>&1
+	$(PYTHON) scripts/pending_gate.py eco_floorplan_ $(ECO_BUILD)/floorplan_check_placed.log signoff/pending
+	$(PYTHON) scripts/pending_gate.py eco_floorplan_ $(ECO_BUILD)/floorplan_check_routed.log signoff/pending
 
 # SIGN-OFF OF THE ECO
 .NOTPARALLEL: eco-signoff

@@ -161,9 +161,156 @@ Own checks on the fixed layout, with sign-off's extraction of that run:
      - every item PASS but ``region_tag_corner`` at 77.6% on the routed DEF (pending row
        ``eco_floorplan_region_tag_corner``)
    * - ``make eco-equiv``
-     - no answer in four attempts (pending row ``eco_equiv``): hints of the patched synthesis (INCONCLUSIVE
-       at the 1800 s budget), hints of the 1.0 synthesis (INCONCLUSIVE, "no relation between the registers
-       was found"), the resets named, and registers chosen after reset (both INCONCLUSIVE at 1500 s)
+     - at first no answer in four attempts against the patched RTL directly (hints of the patched
+       synthesis: INCONCLUSIVE at the 1800 s budget; hints of the 1.0 synthesis: INCONCLUSIVE, "no relation
+       between the registers was found"; the resets named, and registers chosen after reset: both
+       INCONCLUSIVE at 1500 s); now PASS in two steps, below
 
-Not run on the fixed layout: a whole sign-off run and the ``--release`` run, ``make eco-view-compare``, and
-the own checks marked "first layout" above (the fix changed only the clock pins of the 8 added registers).
+The release run
+---------------
+
+Run ``eco11_release``: the 1.0 layout and then the ECO rebuilt from a clean build folder, the 1.0 final DEF
+again with sha256 ``21778e8e6a755066...`` and the ECO's with ``d0a34489cc1ece77...``, the layout of
+``eco11_fix`` (the patched netlist now declares its added wires before their first use, which left the
+layout unchanged). ``signoff run signoff/txd_eco.toml --release -j 4``, on a machine loaded by other runs
+(100 minutes)::
+
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  frozen       7 of 7 items passed, 591 s
+          note: clock_tree: frozen.except allows 8 changes
+  PASS  equiv        6 of 6 items passed, 699 s
+  PASS  slack        36 of 36 items passed, 2451 s
+  PASS  bench        16 of 16 items passed, 2634 s
+  PASS  rtl          7 of 7 items passed, 4582 s
+  PASS  clocks       16 of 16 items passed, 5402 s
+  PASS  drc          3 of 3 items passed, 5596 s
+  PASS  mutants      2 of 2 items passed, 5950 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... synth_cells=82476 ... power_mw=97.59 period_ns=0.87 setup_slack_ns=0.021479 hold_slack_ns=0.00063
+  SIGNOFF PASS txd-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: ``cells_added`` 207, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 675; setup +21.5 ps at SS and hold +0.6 ps at FF; power 97.6 mW; IR drop 1.68%; 0 router
+and 0 DRC violations; bench 16, 1.0 and 5; lines 99.7%, branches 99.4%, mutants 90% (control 85%). The
+``record`` check compared them with the ``txd-eco`` rows of ``runs/signoff.csv`` (the first layout's, within
+2%). The ``rtl`` check notes that 830 of 66,152 compare points rest on random cycles, not a proof; the
+equivalence below covers them.
+
+Equivalence in two steps
+------------------------
+
+The direct proof of the final netlist against the patched RTL had no answer (above). ``make eco-equiv`` now
+splits it at the synthesized netlist of the patched RTL (``build/eco/synth/txd.v``), on the layout of the
+release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - final netlist against the patched RTL's synthesis, registers paired by name
+     - EQUIVALENT (exit 0) in 1 minute, "mode strict, register by register", with ``scan_en`` and
+       ``scan_mode`` at 0, 76,731 fill, decap and tap cells ignored, the 16 banks compared at their pins
+   * - the patched RTL's synthesis against the patched RTL
+     - EQUIVALENT (exit 0) in about 1 minute, registers free, with the synthesis stages as hints
+   * - the first step on a copy of the final netlist where the added cell ``eco11_c95`` is an OR3 instead
+       of an AND3
+     - NOT-EQUIVALENT (exit 1), which the target requires
+
+Also run by hand, not by make: the patched RTL's synthesis against the ECO's synthesized netlist
+(``build/eco/netlist/txd.v``, the 1.0 synthesis with the patch), registers paired: EQUIVALENT (exit 0). The
+pending row ``eco_equiv`` is closed. The 1.0 side, ``make equiv`` (the 1.0 finished netlist against the 1.0
+RTL), passed again on the rebuilt 1.0 layout.
+
+Own checks on the release layout
+--------------------------------
+
+Every own check of ``make eco-signoff`` on the layout of run ``eco11_release``, against the folder of its
+``--release`` run for the two that read sign-off's extraction and timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco-tag-loop``
+     - PASS, +60.6 ps at SS on sign-off's extraction (1.0: +58.3)
+   * - ``make eco-slack-compare``
+     - func SS setup flow 17.4 against sign-off 21.5 ps (at most 7.9 ps apart at the worst endpoints); FF
+       hold 2.1 against 0.6 ps; shift SS setup 105.5 against 116.8 ps
+   * - ``make eco-view-compare``
+     - not yet run on this layout
+   * - ``make eco-abstract-check``
+     - PASS, 0 faults
+   * - ``make eco-vt-share``
+     - SLVT 13.79% against 28%
+   * - ``make eco-clock-tree``
+     - PASS: clk 21,637 sinks, worst clock-pin slew 71.5 ps at SS (limit 80); ring_clk 196 sinks, 24.0 ps
+   * - ``make eco-scan-shift``
+     - PASS: 17 chains (16 of 1,351 to 1,355 flops on clk, one of 196 on ring_clk), 0 wrong bits; the
+       capture with ``ring_rst_n`` low set the 35 ring flops that have a reset, the 8 added among them that
+       the target lists, and every core chain kept its data
+   * - ``make eco-xcheck``
+     - PASS, no unknown on the outputs after reset
+   * - ``make eco-floorplan-check``
+     - PASS on every item: the placed design of 1.1 (below) for the placement targets, with the tag corner
+       at 73.2% of 4,059 um2 (75%), and the routed DEF for the chains and the routing layers
+   * - ``make eco-equiv``
+     - PASS in two steps with the planted fault found (above)
+
+The floorplan targets
+---------------------
+
+The floorplan targets (utilization, regions, keep-outs, pins) are those of the placed design. The ECO has no
+placed stage of its own, and the first form of ``make eco-floorplan-check`` read them on the routed DEF, where
+the clock tree and the hold buffers of 1.0 already count into the regions. The tag corner then read 77.6%
+against 75%, with the routed 1.0 layout at 77.3% and its placed DEF at 72.9%. It was held in
+``signoff/pending`` as ``eco_floorplan_region_tag_corner``.
+
+The ECO moves, removes and resizes no released cell, so the placed design of 1.1 is the placed DEF of 1.0 with
+the cells that the ECO adds, each at the place that the ECO gives it. ``scripts/check_floorplan.tcl`` now
+builds that design when it is given the ECO's routed DEF and the released routed DEF: every standard cell of
+the first that the second lacks (207, as sign-off's ``cells_added``) is added to the placed 1.0 DEF. The
+eight added flops are stitched into the chains only in the routed DEF, so the chains and the routing layers
+are judged there, in a second run of the script; each item is judged in exactly one of the two runs, and an
+item that neither run prints fails. Results on the layout of ``eco11_release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Routed DEF (first form)
+     - Placed design of 1.1
+   * - ``utilization`` (limit 68%)
+     - 67.7%
+     - 66.3%
+   * - ``region_tag_corner`` (limit 75%)
+     - 77.6%, 44 unit cells outside
+     - 73.2%, 2 outside
+   * - ``region_west_lanes`` (limit 75%)
+     - 74.1%
+     - 72.2%
+   * - ``region_south_lanes`` (limit 75%)
+     - 73.1%
+     - 72.3%
+   * - ``scan``
+     - 17 chains, 21,817 flops
+     - judged on the routed DEF
+   * - ``layers``
+     - signals M2 to M7, clocks M4 to M7
+     - judged on the routed DEF
+
+The pending row is closed. The new steps were seen to fail on bad input: the ECO's DEF given as its own base
+(no added cell, FAIL), a log cut before the script's last line (the gate fails on the missing END line), and a
+run asked for an item that the script does not have (FAIL).
+
+Open items
+----------
+
+Six of sign-off's sampled
+mutants survive the patched bench (27 of 30 and 17 of 20 caught, above the bars), all in logic that the ECO
+does not change: a bank's ``read_sampled`` reset constant, ``u_fe.u_header.second_color_bits[7]`` stuck at 0,
+two terms of ``u_store.u_arbiter.u_s2.need``, one of ``u_store.u_arbiter.bank_enable``, and
+``u_store.u_arbiter.spacing[2]`` inverted (sign-off's ``mutants`` notes). The bench is locked as released,
+so a better test for them would be a further bench patch; none was written.

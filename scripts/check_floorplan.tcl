@@ -16,7 +16,81 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
+# ADDED CELLS
+# CHECK_ADDED_DEF and CHECK_BASE_DEF give a change's placed design without a placed stage of its own: every
+# standard cell of the first DEF that the second does not hold is added to the checked DEF where the first
+# places it. Both DEFs are read as text; a component line that does not parse stops the check.
+proc def_components {path} {
+  set channel [open $path]
+  set inside 0
+  set found {}
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^COMPONENTS [0-9]+ ;} $line]
+      continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+      close $channel
+      return $found
+    }
+    if {![regexp {^\s*- } $line]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+) ;} $line -> name master x y orient]} {
+      close $channel
+      puts "FAIL added: unparsed component line in $path: $line"
+      exit 1
+    }
+    dict set found $name [list $master $x $y $orient]
+  }
+  close $channel
+  puts "FAIL added: no COMPONENTS section ends in $path"
+  exit 1
+}
+
+if {[info exists ::env(CHECK_ADDED_DEF)]} {
+  set base [def_components $::env(CHECK_BASE_DEF)]
+  set added 0
+  dict for {name entry} [def_components $::env(CHECK_ADDED_DEF)] {
+    if {[dict exists $base $name]} {
+      continue
+    }
+    lassign $entry master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+      puts "FAIL added: no master $master_name for $name"
+      exit 1
+    }
+    if {[string match *FILL* $master_name] || [string match *DECAP* $master_name] || [string match *TAP* $master_name]} {
+      continue
+    }
+    if {![dict exists {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90} $orient]} {
+      puts "FAIL added: orientation $orient of $name"
+      exit 1
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90} $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  if {$added == 0} {
+    puts "FAIL added: [file tail $::env(CHECK_ADDED_DEF)] holds no cell that [file tail $::env(CHECK_BASE_DEF)] lacks"
+    exit 1
+  }
+  puts "added: $added cells of $::env(CHECK_ADDED_DEF) that $::env(CHECK_BASE_DEF) lacks, at their places there"
+}
+
+# CHECK_ONLY or CHECK_EXCEPT splits the items between two runs of this script on different DEFs
+set judged_only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : {}}]
+set judged_except [expr {[info exists ::env(CHECK_EXCEPT)] ? $::env(CHECK_EXCEPT) : {}}]
+set judged {}
 proc verdict {name ok detail} {
+  if {([llength $::judged_only] && $name ni $::judged_only) || $name in $::judged_except} {
+    puts "NOT JUDGED $name: $detail"
+    return
+  }
+  lappend ::judged $name
   puts [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} {
     incr ::failures
@@ -468,4 +542,12 @@ if {$high_wires} {
 }
 verdict layers [expr {![llength $layer_errors]}] [expr {[llength $layer_errors] ? [join [lrange $layer_errors 0 4] ", "] : "signals $signal_layers, clocks $clock_layers"}]
 
+foreach name $judged_only {
+  if {$name ni $judged} {
+    verdict $name 0 "CHECK_ONLY names an item that this script does not have"
+  }
+}
+
+# The gate reads this line as the sign that every check ran
+puts "END check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -33,6 +33,11 @@ def main():
         print(f"FAIL {log_path} holds no PASS or FAIL line")
         return 1
 
+    # A log that stops before the script's last line is a check that did not run to its end
+    if not any(line.startswith("END ") for line in lines):
+        print(f"FAIL {log_path} has no END line: the check stopped before its end")
+        return 1
+
     failed = 0
     for match in results:
         verdict, name = match.groups()
