@@ -240,7 +240,9 @@ Every own check of ``make eco-signoff`` on the layout of run ``eco11_release``, 
      - func SS setup flow 17.4 against sign-off 21.5 ps (at most 7.9 ps apart at the worst endpoints); FF
        hold 2.1 against 0.6 ps; shift SS setup 105.5 against 116.8 ps
    * - ``make eco-view-compare``
-     - not yet run on this layout
+     - PASS, 0 faults over 11,124 figures (0.1 ps plus 0.5% of the arc allowed); worst +1.16 ps at SS
+       (``scan_out[14]``), +0.61 at TT, +0.64 at FF, in both modes; every port but ``scan_en`` has an arc
+       in the func models, every port in the shift models
    * - ``make eco-abstract-check``
      - PASS, 0 faults
    * - ``make eco-vt-share``
