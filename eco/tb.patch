@@ -20,7 +20,13 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      logic [15:0]  known;                     // masked slots inside the footprint
      longint       accepted;
      int           ready_mark;
-@@ -235,6 +238,7 @@
+@@ -230,11 +233,13 @@
+   int     measure_label = -1;
+   longint measured_times [$];
+   int     measured_ids [$];
++  longint block_cycle = -1;                 // last transfer of a block for an outstanding fetch
+ 
+   // L1 MODEL
    typedef struct packed {
      logic [5:0]  tag;
      logic [31:0] key;
@@ -28,7 +34,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      longint      due;
    } l1_fetch;
  
-@@ -286,6 +290,46 @@
+@@ -286,6 +291,46 @@
    int         counter_bytes = 4;
    int         counter_count = 5;
  
@@ -75,7 +81,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    bit         ring_expect_known = 1'b0;
    bit         ring_expect_valid = 1'b0;
    bit         ring_expect_check = 1'b0;
-@@ -297,20 +341,21 @@
+@@ -297,20 +342,21 @@
    logic [7:0] ring_command = '0;
  
    // EXPECTED TEXELS
@@ -101,7 +107,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    endfunction
  
    // Keys whose 8x8 decodings differ somewhere, so that reading one in place of the other shows
-@@ -325,6 +370,24 @@
+@@ -325,6 +371,24 @@
      return 1'b0;
    endfunction
  
@@ -126,7 +132,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    // REQUEST IDS
    // IDs are handed out in turn as each request reaches the port, so an ID dropped by a core reset is not
    // reused for a long while and a stale response shows.
-@@ -380,33 +443,47 @@
+@@ -380,33 +444,47 @@
    endfunction
  
    // SCOREBOARD
@@ -186,7 +192,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      end
      return $sformatf("response ID %0d matches its request but not its twin", tex_id);
    endfunction
-@@ -441,7 +518,9 @@
+@@ -441,7 +519,9 @@
      // with tex_ready high from its acceptance to its response, no conflicting request accepted in the 7
      // cycles before it, and an ID that no other request in flight shares.
      waiting.request = entry.request;
@@ -197,7 +203,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      waiting.accepted = cycle;
      waiting.ready_mark = ready_low_count;
      waiting.label = entry.label;
-@@ -459,6 +538,9 @@
+@@ -459,6 +539,9 @@
          waiting.bounded = 1'b0;
        end
      awaited.push_back(waiting);
@@ -207,7 +213,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
  
      accepted_count++;
      total_accepted++;
-@@ -500,7 +582,8 @@
+@@ -500,7 +583,8 @@
      entry = awaited[chosen];
      awaited.delete(chosen);
      id_users[entry.request.id]--;
@@ -217,7 +223,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      total_responses++;
      if (entry.label == measure_label) begin
        measured_times.push_back(cycle);
-@@ -545,6 +628,7 @@
+@@ -545,6 +629,7 @@
                                                    : random_range(l1_latency_low, l1_latency_high);
      entry.tag = fetch_tag;
      entry.key = fetch_key;
@@ -225,7 +231,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      entry.due = cycle + latency;
      l1_pending.push_back(entry);
      if (fetches_of_key.exists(fetch_key))
-@@ -577,7 +661,7 @@
+@@ -577,7 +662,7 @@
        chosen = due[random_below(due.size())];
      end
      response.tag = l1_pending[chosen].tag;
@@ -234,7 +240,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      response.stale = 1'b0;
      l1_pending.delete(chosen);
      l1_current = response;
-@@ -611,7 +695,7 @@
+@@ -611,7 +696,7 @@
        keep = 1'b1;
        if (l1_pending.size() != 0) begin
          kept.tag = l1_pending[0].tag;
@@ -243,7 +249,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
        end else if (l1_presenting && !l1_current.stale) begin
          kept = l1_current;
        end else begin
-@@ -640,6 +724,17 @@
+@@ -640,6 +725,17 @@
      last_conflict_accept = -1000;
      restart_counts();
      core_resets++;
@@ -261,7 +267,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    endfunction
  
    function automatic void restart_counts();
-@@ -655,6 +750,168 @@
+@@ -655,6 +751,168 @@
      outcome_unknown = 0;
    endfunction
  
@@ -430,7 +436,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    // CORE DRIVERS
    // Every input of the core domain changes at the falling edge, so the design samples settled values.
    always @(negedge clk) begin
-@@ -743,6 +1000,12 @@
+@@ -743,6 +1001,12 @@
      if (!tex_ready)
        ready_low_count++;
  
@@ -443,7 +449,16 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      if (rst_n && core_reset_seen) begin
        if (fetch_waiting && (fetch_valid !== 1'b1 || {fetch_key, fetch_tag} !== fetch_held))
          fail("fetch_valid or its key and tag changed before the transfer");
-@@ -797,6 +1060,7 @@
+@@ -760,6 +1024,8 @@
+       if (blk_valid && blk_ready && l1_presenting) begin
+         if (l1_current.stale)
+           drop_count++;
++        else
++          block_cycle = cycle;
+         l1_presenting = 1'b0;
+         moved = 1'b1;
+       end
+@@ -797,6 +1063,7 @@
        ring_queue.delete();
        ring_sent = ring_results;
        ring_resets++;
@@ -451,7 +466,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      end else if (!ring_rst_n && ring_low_edges >= ring_reset_length) begin
        ring_rst_n = 1'b1;
      end
-@@ -850,6 +1114,8 @@
+@@ -850,6 +1117,8 @@
          if (ring_expect_capture) begin
            ring_result = ring_out_data;
            ring_results++;
@@ -460,7 +475,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
          end
        end
      end
-@@ -857,6 +1123,7 @@
+@@ -857,6 +1126,7 @@
      ring_expect_known = live;
      ring_expect_check = 1'b0;
      ring_expect_capture = 1'b0;
@@ -468,7 +483,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      if (live) begin
        ring_expect_valid = ring_in_valid;
        if (ring_in_valid) begin
-@@ -876,6 +1143,14 @@
+@@ -876,6 +1146,14 @@
              ring_expect_data = ring_in_data;
              ring_expect_check = !(ring_hop == 8'd0 && !ring_command[7]);
              ring_expect_capture = 1'b1;
@@ -483,7 +498,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
              if (ring_hop == 8'd0 && ring_command[7])
                -> ring_write_seen;
            end
-@@ -1035,6 +1310,43 @@
+@@ -1035,6 +1313,43 @@
      read_counters(values);
    endtask
  
@@ -527,7 +542,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    // Counters against the bench's own count of outcomes, with every counter enabled since the last core reset
    task automatic check_counters(input string when);
      logic [31:0] values [5];
-@@ -1084,6 +1396,25 @@
+@@ -1084,6 +1399,25 @@
      return key_of(set, fresh_index);
    endfunction
  
@@ -553,7 +568,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    // Makes every pool pair resident: one miss each
    task automatic warm_pool();
      foreach (pool_key[index]) begin
-@@ -1220,10 +1551,12 @@
+@@ -1220,10 +1554,12 @@
    // RANDOM TRAFFIC
    // Sets 0 to 2 hold six pairs each, for collisions, evictions and the no-victim case. Sets 3 to 5 hold
    // three pairs, so that their hits are held to the latency bound, and one key in set 6 is used with two
@@ -567,7 +582,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      texel_request request;
      start_up(1'b1);
      l1_timing(1, 40, 1'b0);
-@@ -1231,18 +1564,28 @@
+@@ -1231,18 +1567,28 @@
      pool_clear();
      for (int set = 0; set < 3; set++)
        for (int way = 0; way < 6; way++)
@@ -599,7 +614,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
          wait_queue_below(3);
          if (phase_cycles <= 0) begin
            tex_ready_percent = random_chance(30) ? 100 : random_range(25, 95);
-@@ -1263,6 +1606,8 @@
+@@ -1263,6 +1609,8 @@
        end
        tex_ready_percent = 100;
        wait_idle();
@@ -608,7 +623,108 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
        inject_response(6'(random_below(64)), blocks[random_below(CASES)]);
        wait_idle();
      end
-@@ -1609,6 +1954,67 @@
+@@ -1350,6 +1698,9 @@
+     logic [31:0]  key;
+     logic [31:0]  second;
+     texel_request request;
++    int           alone;
++    int           amid;
++    int           replay_delay_worst = 0;
+     start_up(1'b1);
+     l1_timing(6, 12, 1'b0);
+     pool_clear();
+@@ -1425,6 +1776,49 @@
+                        cycle - measured_times[0]));
+       measure_label = -1;
+     end
++
++    // REPLAY AGAINST EMPTY HITS
++    // Empty-mask hits take every read slot but leave every bank to the fill, so only the replay is held back.
++    // A replay is forced ahead once it has waited 8 slots, so its answer may come at most 8 cycles later than
++    // that of the same block at another key with nothing competing. The L1 latency moves the wait against the
++    // last forced slot.
++    l1_timing(4, 4, 1'b1);
++    for (int variant = 0; variant < 10; variant++) begin
++      key = fresh_key(variant % 8);
++      do
++        second = fresh_key(variant % 8);
++      while (case_at(second, memory_version) != case_at(key, memory_version));
++      l1_latency_of_key[key] = 4;
++      l1_latency_of_key[second] = 4 + (3 * variant) % 7;
++      measure_label = 5;
++      measured_times.delete();
++
++      send(window_request(key, 3'd7), OUTCOME_MISS, 5);
++      wait_idle();
++      if (measured_times.size() != 1) begin
++        fail("the replay with nothing competing was not answered once");
++        continue;
++      end
++      alone = int'(measured_times[0] - block_cycle);
++
++      measured_times.delete();
++      send(window_request(second, 3'd7), OUTCOME_MISS, 5);
++      for (int index = 0; index < 150; index++)
++        send(pool_window(16'h0000), OUTCOME_HIT);
++      wait_idle();
++      if (measured_times.size() != 1) begin
++        fail("the replay amid empty hits was not answered once");
++        continue;
++      end
++      amid = int'(measured_times[0] - block_cycle);
++      if (amid - alone > replay_delay_worst)
++        replay_delay_worst = amid - alone;
++      if (amid > alone + 8)
++        fail($sformatf("a replay amid empty hits was answered %0d cycles after its block, %0d later than alone",
++                       amid, amid - alone));
++    end
++    measure_label = -1;
++    note($sformatf("replays amid empty hits answered at most %0d cycles later than alone", replay_delay_worst));
+     check_counters("after the bank cases");
+   endtask
+ 
+@@ -1528,6 +1922,40 @@
+       check_counters("after a core reset in mid-traffic");
+     end
+ 
++    // CORE RESET DURING FILL BEATS
++    // The pin falls 0 to 55 cycles after the block of an 8x8 miss is taken, so that the reset meets each
++    // fill beat in each stage of the lanes. A beat let through the reset would mark the block resident, so
++    // the same key is requested again and must miss, be fetched a second time and match the model.
++    // At each offset it comes once in the first cycle of req_ready, as a full scattered request, and once
++    // after the core is live.
++    l1_timing(4, 4, 1'b1);
++    for (int offset = 0; offset < 56; offset++) begin
++      for (int early = 0; early < 2; early++) begin
++        logic [31:0] filled;
++        longint      taken;
++        filled = fresh_key(random_below(16));
++        taken = block_cycle;
++        send(window_request(filled, 3'd7), OUTCOME_MISS);
++        while (block_cycle == taken)
++          @(core_tick);
++        ticks(offset);
++        core_reset();
++
++        if (early == 1) begin
++          send(scattered_request(filled, 3'd7, 16'hFFFF), OUTCOME_MISS);
++        end else begin
++          core_wait_live();
++          ticks(8);
++          send(window_request(filled, 3'd7), OUTCOME_MISS);
++        end
++        wait_idle();
++        expect_fetches(filled, 2, $sformatf("block filling %0d cycles before a core reset", offset));
++        send(scattered_request(filled, 3'd7, 16'hFFFF), OUTCOME_HIT);
++        wait_idle();
++      end
++    end
++    check_counters("after core resets during fill beats");
++
+     // Core reset alone in each cycle of a snapshot transfer
+     l1_timing(4, 4, 1'b0);
+     for (int offset = 0; offset < 24; offset++) begin
+@@ -1609,6 +2037,67 @@
      stop_traffic();
      check_counters("after both resets together");
  
@@ -676,7 +792,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      // SCAN MODE
      // With scan_mode high and scan_en low the pin resets the logic at the first edge, which the monitor
      // checks from the second edge on, idle and in mid-traffic. Functional mode then resumes.
-@@ -1720,6 +2126,43 @@
+@@ -1720,6 +2209,43 @@
      if (later[0] - earlier[0] != 2 || later[1] - earlier[1] != 2)
        fail($sformatf("two misses and two hits after re-enabling counted as %0d hits and %0d misses",
                       later[0] - earlier[0], later[1] - earlier[1]));
@@ -720,7 +836,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    endtask
  
    // REGISTER RING
-@@ -1751,12 +2194,13 @@
+@@ -1751,12 +2277,13 @@
      start_up(1'b0);
  
      // RESET VALUES
@@ -735,7 +851,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
          fail($sformatf("register %h reads %h after reset, expected zero", address, value));
        end
      end
-@@ -1767,11 +2211,9 @@
+@@ -1767,11 +2294,9 @@
        ring_write(REG_ENABLE, written);
        expect_register(REG_ENABLE, written, "after a write");
      end
@@ -747,7 +863,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
      expect_register(5'h03, 8'h00, "after a write to an unused address");
      expect_register(5'h18, 8'h00, "after a write to an unused address");
      expect_register(5'h1F, 8'h00, "after a write to an unused address");
-@@ -1851,6 +2293,27 @@
+@@ -1851,6 +2376,27 @@
        if (values[counter] != expected[counter])
          fail($sformatf("counter %h reads %0d after the traffic, expected %0d", REG_HIT + 5'(4 * counter),
                         values[counter], expected[counter]));
@@ -775,7 +891,7 @@ diff -ruN a/tb/txd_tb.sv b/tb/txd_tb.sv
    endtask
  
    // PROTOCOL SCENARIOS
-@@ -2076,6 +2539,154 @@
+@@ -2076,6 +2622,154 @@
          expect_fetches(victim_keys[index], 1, "victim at a release");
      end
      check_counters("after the victim cases");

@@ -307,12 +307,55 @@ The pending row is closed. The new steps were seen to fail on bad input: the ECO
 (no added cell, FAIL), a log cut before the script's last line (the gate fails on the missing END line), and a
 run asked for an item that the script does not have (FAIL).
 
-Open items
-----------
+Surviving mutants
+-----------------
 
-Six of sign-off's sampled
-mutants survive the patched bench (27 of 30 and 17 of 20 caught, above the bars), all in logic that the ECO
-does not change: a bank's ``read_sampled`` reset constant, ``u_fe.u_header.second_color_bits[7]`` stuck at 0,
-two terms of ``u_store.u_arbiter.u_s2.need``, one of ``u_store.u_arbiter.bank_enable``, and
-``u_store.u_arbiter.spacing[2]`` inverted (sign-off's ``mutants`` notes). The bench is locked as released,
-so a better test for them would be a further bench patch; none was written.
+The ``--release`` run above left six of sign-off's drawn mutants alive (27 of 30 and 17 of 20 caught, above
+the bars), all in logic that the ECO does not change. Each was worked through to the ports, and the patched
+bench gained two sections (``eco/tb.patch``):
+
+- ``+test=banks``, REPLAY AGAINST EMPTY HITS. Two keys of one block miss, the first with nothing competing and
+  the second under 150 full-rate hits with empty masks, which take every read slot and leave the banks to the
+  fill. A replay that has waited 8 slots is forced ahead of hits, so the second answer may come at most 8
+  cycles later than the first, counted from the block's transfer. Ten variants move the L1 latency so that
+  the wait meets every phase of the forced-slot spacing. This catches ``u_store.u_arbiter.spacing[2]``
+  inverted, which opens a forced slot 3 cycles after a force instead of 7 and delays the replay by up to 4
+  more slots.
+- ``+test=reset_core``, CORE RESET DURING FILL BEATS. A core reset of the minimum length falls 0 to 55 cycles
+  after the block of an 8x8 miss is taken, so that it meets each fill beat in each stage of the lanes; the
+  same key must then miss again, be fetched a second time and match the model, both in the first cycle of
+  ``req_ready`` and later. It was seen to fail on a copy of the RTL with one fill stage left out of the reset
+  ("fetched 1 times, expected 2"), which the earlier sections passed.
+
+With both, run ``eco11_bench_sections`` (``signoff run signoff/txd_eco.toml --only lock,design,bench,mutants,coverage``) caught 27 of 30 and
+18 of 20, with lines at 99.7% and branches at 99.4%, and the 12 runs took 7.1 s of simulation together. The
+survivors that remain change nothing at the ports. Sign-off's prover did not decide them within its time, so
+they stay survivors, and the reasons below are worked cases, not proofs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``u_fe.u_header.second_color_bits[7]`` stuck at 0
+     - The register holds 128 less the configuration bits (17 to 39) and the weight bits (0 to 511), so
+       between -422 and 111. Bit 7 is 0 from 0 to 111, and clearing it leaves a negative value negative. The
+       register is only compared with positive sequence lengths.
+   * - two terms of ``u_store.u_arbiter.u_s2.need`` stuck at 1
+     - ``need`` drives only the banks' read enables. The mutants read a bank that no served slot uses, and the
+       crossbar never selects that read.
+   * - one term of ``u_store.u_arbiter.bank_enable`` stuck at 1
+     - One bank is read in every cycle that it is not written, with writes unchanged. Its read register still
+       holds each real pass's data in the one cycle in which the crossbar reads it.
+   * - a reset write of ``g_group[0].u_buffer.track_valid`` to the wrong stage
+     - A core reset then leaves the first stage of the lane pipeline's beat record valid. The record's other
+       fields have no reset and load during the reset, so that beat leaves as beat 0 of the current entry,
+       never a last beat, 3 to 5 cycles after the reset, into an entry that the reset has made invalid and
+       that a later fill writes again. The new reset section runs this case and passes on the mutant.
+   * - a bank's ``read_sampled`` reset constant
+     - The read register loads during a core reset, and the crossbar reads it only in the cycle after a read
+       pass loads it. In the later run of the bench sections above, sign-off set it aside as a read that no
+       output uses.
+
+The 1.0 bench is locked as released, so these sections run only on the patched copy.
+

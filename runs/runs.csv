@@ -27,3 +27,5 @@ release_101_signoff,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,--rel
 eco11,layout,17.4,0.0,2.1,,0,20970.3,patched RTL 82545 cells,invalidation ECO on the routed 1.0 database: 154 patch cells and 53 of repair added; no released cell moved or resized; eco_invalidate.rst
 eco11_signoff,signoff,21.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,whole sign-off with --record on eco11: SIGNOFF FAIL (26 passed; frozen exception pattern; equiv undecided on 320 lane registers against the fresh synthesis; clock-pin slew 65.2/60 ps at TT on an added flop); eco_invalidate.rst
 eco11_fix,signoff,21.5,0.0,0.6,,,20970.3,patched RTL 82545 cells,clock leaf after legalization and the patched released netlist as the ECO's synthesis: frozen equiv rtl clocks slack electrical PASS in a run of those checks; tag loop +60.6 ps; no whole run; eco_invalidate.rst
+eco11_release,signoff,21.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,"--release run on eco11_fix rebuilt from a clean build folder (ECO DEF d0a34489...): SIGNOFF PASS (30 checks); 207 cells added, 0 moved; IR 1.68%; eco_invalidate.rst"
+eco11_bench_sections,bench,,,,,,,patched RTL 82545 cells,"--only lock,design,bench,mutants,coverage with the patched bench's replay and reset-during-fill sections: 27 of 30 and 18 of 20 mutants caught, lines 99.7%, branches 99.4%; eco_invalidate.rst"
