@@ -16,30 +16,36 @@ views. What changed since 1.0:
 The release run
 ---------------
 
-``signoff run signoff/txd.toml --release -j 4`` on that layout, from the checkout of this release with the
-lock compared, on a machine loaded by other runs (65 minutes)::
+Run ``release_101_clean``: a new checkout of commit ``cc330fb`` with an empty build folder. ``make finish``
+rebuilt the layout with the same final DEF (sha256 ``21778e8e6a755066...``), ``make views`` wrote the views,
+and ``signoff run signoff/txd.toml --release -j 4`` judged them, with the lock compared, on a machine shared
+with other runs (52 minutes)::
 
-  PASS  lock         3 of 3 items passed, 0 s
-  PASS  equiv        6 of 6 items passed, 677 s
-  PASS  bench        16 of 16 items passed, 1459 s
-  PASS  slack        36 of 36 items passed, 1944 s
-  PASS  ir           2 of 2 items passed, 2392 s
-  PASS  gatesim      24 of 24 items passed, 3006 s
-  PASS  drc          3 of 3 items passed, 3610 s
-  PASS  rtl          7 of 7 items passed, 3667 s
-  PASS  mutants      2 of 2 items passed, 3925 s
+  PASS  lvs          7 of 7 items passed, 359 s
+  PASS  equiv        6 of 6 items passed, 423 s
+  PASS  slack        36 of 36 items passed, 1156 s
+  PASS  bench        16 of 16 items passed, 1223 s
+  PASS  ir           2 of 2 items passed, 1765 s
+  PASS  gatesim      24 of 24 items passed, 2418 s
+  PASS  drc          3 of 3 items passed, 2804 s
+  PASS  rtl          7 of 7 items passed, 2873 s
+  PASS  mutants      2 of 2 items passed, 3134 s
   PASS  record       18 of 18 items passed, 0 s
-  figures: ... setup_slack_ns=0.021479 hold_slack_ns=0.000649 power_mw=97.564 die_area_um2=39994
+  figures: ... synth_cells=82322 ... setup_slack_ns=0.021479 hold_slack_ns=0.000649 power_mw=97.564
   SIGNOFF PASS txd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The figures equal those of release 1.0 (``runs/signoff.csv``), as they must on the same layout.
+Its figures are those of release 1.0 (``runs/signoff.csv``), as they must be on the same layout: setup
++21.5 ps at SS, hold +0.6 ps at FF, 82,322 synthesized cells and 21,809 registers, power 97.6 mW, IR drop
+1.63%, lines 99.7%, branches 98.9%, mutants 90% (control 85%). An earlier ``--release`` run (run
+``release_101_signoff``, on the build folder of release 1.0) gave the same verdict and figures.
 
 Own checks
 ----------
 
-``make -k -o signoff-run signoff`` then ran every own check against that run's folder, the release run
-standing in for the plain whole run that ``make signoff`` starts, since both judge the same layout and
-configuration. It ended ``sign-off command and own checks passed``:
+Every own check of ``make signoff`` then ran on the same build folder, against the folder of that run for
+the two that read sign-off's extraction and timing (``make tag-loop slack-compare
+SIGNOFF_RUN_OUT=build/signoff/txd-release``), the release run standing in for the plain whole run that
+``make signoff`` starts, since both judge the same layout and configuration:
 
 .. list-table::
    :header-rows: 1
@@ -55,19 +61,20 @@ configuration. It ended ``sign-off command and own checks passed``:
      - PASS, 0 faults over 11,124 figures; worst +1.15 ps at SS, +0.61 at TT, +0.63 at FF, in both modes
    * - ``make abstract-check``
      - PASS, 0 faults
-   * - ``scripts/vt_share.py``
+   * - ``make vt-share``
      - SLVT 13.78% against 28%
    * - ``make clock-tree``
      - worst clock-pin slew 71.4 ps at SS against 80, every corner and mode
    * - ``make scan-shift``
      - 17 chains shifted with 0 wrong bits; after the capture under ``ring_rst_n`` the 31 ring flops with a
-       reset at their reset values and the 16 core chains unchanged
+       reset at their reset values and the 16 core chains unchanged; ``ring_rst_n`` kept out of 1 ns around
+       each ``ring_clk`` edge
    * - ``make xcheck``
      - PASS
    * - ``make floorplan-check``
      - every item PASS, regions 72.2 to 72.9% against 75%
    * - ``make equiv``
-     - the equivalence checker proves the finished netlist equal to the RTL
+     - EQUIVALENT (exit 0): the finished netlist equal to the RTL, registers free, with ``scan_en`` and
+       ``scan_mode`` at 0 and the 16 banks compared at their pins
 
-Not run: a clean checkout. The build folder was that of a clean checkout of ``0cca5df`` from the session of
-release 1.0, and every stage found its inputs unchanged.
+These were run as separate make calls beside the other release's runs, not as one ``make signoff``.
