@@ -172,30 +172,35 @@ The release run
 Run ``eco11_release``: the 1.0 layout and then the ECO rebuilt from a clean build folder, the 1.0 final DEF
 again with sha256 ``21778e8e6a755066...`` and the ECO's with ``d0a34489cc1ece77...``, the layout of
 ``eco11_fix`` (the patched netlist now declares its added wires before their first use, which left the
-layout unchanged). ``signoff run signoff/txd_eco.toml --release -j 4``, on a machine loaded by other runs
-(100 minutes)::
+layout unchanged). ``signoff run signoff/txd_eco.toml --release -j 4`` on commit ``feac84c`` gave SIGNOFF
+PASS, 30 checks passed, in 100 minutes on a machine loaded by other runs, with mutants at 90% (control 85%).
 
-  PASS  lock         2 of 2 items passed, 1 s
-  PASS  frozen       7 of 7 items passed, 591 s
+The patched bench then gained two sections for the mutants that survived it (Surviving mutants, below), so
+the release run was made again. Run ``eco11_release_clean``: a new checkout of commit ``4ad3348`` with an
+empty build folder, where ``make finish`` and ``make eco-layout`` rebuilt both layouts with the same DEFs as
+above, and ``make eco-views`` wrote the views. ``signoff run signoff/txd_eco.toml --release -j 4`` (51
+minutes)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 274 s
           note: clock_tree: frozen.except allows 8 changes
-  PASS  equiv        6 of 6 items passed, 699 s
-  PASS  slack        36 of 36 items passed, 2451 s
-  PASS  bench        16 of 16 items passed, 2634 s
-  PASS  rtl          7 of 7 items passed, 4582 s
-  PASS  clocks       16 of 16 items passed, 5402 s
-  PASS  drc          3 of 3 items passed, 5596 s
-  PASS  mutants      2 of 2 items passed, 5950 s
+  PASS  equiv        6 of 6 items passed, 361 s
+  PASS  slack        36 of 36 items passed, 814 s
+  PASS  bench        16 of 16 items passed, 1826 s
+  PASS  clocks       16 of 16 items passed, 2237 s
+  PASS  drc          3 of 3 items passed, 2604 s
+  PASS  mutants      2 of 2 items passed, 2943 s
+  PASS  rtl          7 of 7 items passed, 3052 s
   PASS  goals        6 of 6 items passed, 0 s
   PASS  record       18 of 18 items passed, 0 s
-  figures: ... synth_cells=82476 ... power_mw=97.59 period_ns=0.87 setup_slack_ns=0.021479 hold_slack_ns=0.00063
   SIGNOFF PASS txd-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its figures: ``cells_added`` 207, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
 ``nets_rerouted`` 675; setup +21.5 ps at SS and hold +0.6 ps at FF; power 97.6 mW; IR drop 1.68%; 0 router
-and 0 DRC violations; bench 16, 1.0 and 5; lines 99.7%, branches 99.4%, mutants 90% (control 85%). The
-``record`` check compared them with the ``txd-eco`` rows of ``runs/signoff.csv`` (the first layout's, within
-2%). The ``rtl`` check notes that 830 of 66,152 compare points rest on random cycles, not a proof; the
-equivalence below covers them.
+and 0 DRC violations; 82,476 synthesized cells and 21,817 registers; bench 16, 1.0 and 5; lines 99.7%,
+branches 99.4%, mutants 90% (control 90%). The ``record`` check compared them with the ``txd-eco`` rows of
+``runs/signoff.csv`` (within 2%). The ``rtl`` check notes that 831 of 66,171 compare points rest on random
+cycles, not a proof; the equivalence below covers them.
 
 Equivalence in two steps
 ------------------------
@@ -226,8 +231,9 @@ RTL), passed again on the rebuilt 1.0 layout.
 Own checks on the release layout
 --------------------------------
 
-Every own check of ``make eco-signoff`` on the layout of run ``eco11_release``, against the folder of its
-``--release`` run for the two that read sign-off's extraction and timing:
+Every own check of ``make eco-signoff`` on the layout of run ``eco11_release_clean``, in the same build
+folder, against the folder of its ``--release`` run for the two that read sign-off's extraction and timing.
+They were run as separate make calls beside the other release's runs, not as one ``make eco-signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +313,19 @@ The pending row is closed. The new steps were seen to fail on bad input: the ECO
 (no added cell, FAIL), a log cut before the script's last line (the gate fails on the missing END line), and a
 run asked for an item that the script does not have (FAIL).
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a new clone of commit ``4ad3348`` with an empty home folder passed in 26 minutes: the model
+self-test, both benches with mutants and coverage, the flow at full size through detailed routing with its
+early sign-off, floorplan and route gates, the equivalence of the finished 1.0 netlist with the RTL, and the
+ECO stage with its route gate. Its final DEFs were those above (``21778e8e6a755066...`` and
+``d0a34489cc1ece77...``).
+
 Surviving mutants
 -----------------
 
-The ``--release`` run above left six of sign-off's drawn mutants alive (27 of 30 and 17 of 20 caught, above
+The first ``--release`` run (``eco11_release``) left six of sign-off's drawn mutants alive (27 of 30 and 17 of 20 caught, above
 the bars), all in logic that the ECO does not change. Each was worked through to the ports, and the patched
 bench gained two sections (``eco/tb.patch``):
 
@@ -328,7 +343,8 @@ bench gained two sections (``eco/tb.patch``):
   ("fetched 1 times, expected 2"), which the earlier sections passed.
 
 With both, run ``eco11_bench_sections`` (``signoff run signoff/txd_eco.toml --only lock,design,bench,mutants,coverage``) caught 27 of 30 and
-18 of 20, with lines at 99.7% and branches at 99.4%, and the 12 runs took 7.1 s of simulation together. The
+18 of 20, with lines at 99.7% and branches at 99.4%, and the 12 runs took 7.1 s of simulation together. Run
+``eco11_release_clean`` drew the same mutants and left the same five alive. The
 survivors that remain change nothing at the ports. Sign-off's prover did not decide them within its time, so
 they stay survivors, and the reasons below are worked cases, not proofs:
 
@@ -354,8 +370,8 @@ they stay survivors, and the reasons below are worked cases, not proofs:
        that a later fill writes again. The new reset section runs this case and passes on the mutant.
    * - a bank's ``read_sampled`` reset constant
      - The read register loads during a core reset, and the crossbar reads it only in the cycle after a read
-       pass loads it. In the later run of the bench sections above, sign-off set it aside as a read that no
-       output uses.
+       pass loads it. In the runs with the sections above, sign-off set it aside as a read that no output
+       uses.
 
 The 1.0 bench is locked as released, so these sections run only on the patched copy.
 

@@ -30,3 +30,4 @@ eco11_fix,signoff,21.5,0.0,0.6,,,20970.3,patched RTL 82545 cells,clock leaf afte
 eco11_release,signoff,21.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,"--release run on eco11_fix rebuilt from a clean build folder (ECO DEF d0a34489...): SIGNOFF PASS (30 checks); 207 cells added, 0 moved; IR 1.68%; eco_invalidate.rst"
 eco11_bench_sections,bench,,,,,,,patched RTL 82545 cells,"--only lock,design,bench,mutants,coverage with the patched bench's replay and reset-during-fill sections: 27 of 30 and 18 of 20 mutants caught, lines 99.7%, branches 99.4%; eco_invalidate.rst"
 release_101_clean,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,"--release run from a new checkout of cc330fb with an empty build folder (final DEF 21778e8e... again): SIGNOFF PASS (29 checks); release_1_0_1.rst"
+eco11_release_clean,signoff,21.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,"--release run from a new checkout of 4ad3348 with an empty build folder and the extended ECO bench: SIGNOFF PASS (30 checks); 207 cells added, 0 moved; mutants 90% (control 90%); eco_invalidate.rst"
