@@ -119,6 +119,13 @@ eco-floorplan-check: eco-layout
 	$(PYTHON) scripts/pending_gate.py eco_floorplan_ $(ECO_BUILD)/floorplan_check_placed.log signoff/pending
 	$(PYTHON) scripts/pending_gate.py eco_floorplan_ $(ECO_BUILD)/floorplan_check_routed.log signoff/pending
 
+# The added cells as markers over the released placement
+.PHONY: eco-picture
+eco-picture: eco-layout
+	@mkdir -p $(ECO_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py --eco $(ECO_LAYOUT)/final.def \
+	  --base $(TXD_BUILD)/layout/final.def --lef $(LAYOUT_LEFS) --out $(ECO_BUILD)/pictures/txd_eco_cells.png
+
 # SIGN-OFF OF THE ECO
 .NOTPARALLEL: eco-signoff
 eco-signoff-run: eco-layout eco-views
