@@ -77,4 +77,9 @@ SIGNOFF_RUN_OUT=build/signoff/txd-release``), the release run standing in for th
      - EQUIVALENT (exit 0): the finished netlist equal to the RTL, registers free, with ``scan_en`` and
        ``scan_mode`` at 0 and the 16 banks compared at their pins
 
-These were run as separate make calls beside the other release's runs, not as one ``make signoff``.
+These were first run as separate make calls beside the other release's runs. Then ``make -k -o
+signoff-run -o eco-signoff-run signoff-all`` ran every own check of both releases again in one call, on the
+same build folder and with the two ``--release`` run folders standing in for the whole runs, and ended
+``both releases: sign-off command and own checks passed`` (80 minutes). The one target not run from an empty
+build folder in a single call is ``make signoff-all`` itself, whose two whole sign-off runs the release runs
+replaced.
