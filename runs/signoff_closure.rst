@@ -118,9 +118,8 @@ The own checks
 The record and the release
 --------------------------
 
-Both runs were made from the project's own checkout, with ``../shared`` beside it so that ``lock`` compares the
-locked files, and with ``build/`` linked to the build folder of the clean run above, so that they judge the same
-layout.
+Both runs were made from the project's own checkout, where ``lock`` compares the locked files, and with
+``build/`` linked to the build folder of the clean run above, so that they judge the same layout.
 
 ``signoff run signoff/txd.toml --record -j 4`` (51 minutes)::
 

@@ -158,7 +158,7 @@ The hand-off constraints
 ------------------------
 
 ``txd_func.sdc`` and ``txd_shift.sdc`` of the views source no file: ``make views`` fails if either holds a
-``source`` line or the arrival helper's name. Each port delay that counts from a tree's mean arrival takes the
+``source`` line or the name of the arrival procedure. Each port delay that counts from a tree's mean arrival takes the
 reference register's early and late arrival at the corner as numbers, e.g. ``clk`` at SS from
 ``u_tag.g_tag[12].tag[11]`` at 316.6 and 367.9 ps (early, late), ``ring_clk`` at SS from ``u_ring.copy[0][9]`` at
 112.0 and 133.3 ps.

@@ -264,7 +264,7 @@ def compare_slack(args):
             if sourced[0] != "0":
                 faults.append(f"{mode} {corner}: the hand-off constraints sourced {' '.join(sourced[1:]) or sourced[0]}")
             if figures.get(("handoff", "helper"), ["missing"])[0] != "0":
-                faults.append(f"{mode} {corner}: the arrival helper was defined while the hand-off constraints were read")
+                faults.append(f"{mode} {corner}: the arrival procedure was defined while the hand-off constraints were read")
             for check in SLACK_CHECKS:
                 for group in SLACK_GROUPS:
                     key = f"{check}_{group}"
