@@ -18,7 +18,7 @@ eqcheck=${EQCHECK:-eqcheck}
 # LIBRARIES
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
   for group in INVBUF SIMPLE AO OA; do
     libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz | head -1)")
   done
@@ -28,7 +28,7 @@ done
 libs+=("$lib_dir/fakeram7_256x32.lib")
 
 physical=()
-for vt in L SL; do
+for vt in L SL R; do
   for cell in TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do
     physical+=("${cell}_ASAP7_75t_$vt")
   done
