@@ -11,6 +11,7 @@ include flow/flow.mk
 include tools/handoff.mk
 include flow/handoff.mk
 include flow/invalidate.mk
+include flow/power.mk
 
 .PHONY: help vectors model-check model bench bench-mutants early floorplan-gate ci clean
 

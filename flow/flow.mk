@@ -61,11 +61,11 @@ LAYOUT_DIR = $(TXD_BUILD)/layout
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-# gds_merge FOLDER: final.def of FOLDER into final.gds
+# gds_merge FOLDER[, LEFS, GDS]: final.def of FOLDER into final.gds, with the cells of more flavours if given
 gds_merge = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(1) && \
+	  --output $(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) $(2) --reference-dir $(1) && \
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txd -rd in_def=$(1)/final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(1)/final.gds \
+	  -rd in_files="$(strip $(GDS_CELLS) $(3))" -rd seal_file="" -rd out_file=$(1)/final.gds \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 GDS_MERGE = $(call gds_merge,$(LAYOUT_DIR))
 

@@ -134,8 +134,9 @@ equiv: $(HANDOFF_AFTER)
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
+VT_SHARE_LIMIT ?= 28
 vt-share: $(HANDOFF_AFTER)
-	$(PYTHON) scripts/vt_share.py $(HANDOFF_LAYOUT)/final.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef))
+	$(PYTHON) scripts/vt_share.py $(HANDOFF_LAYOUT)/final.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) --limit $(VT_SHARE_LIMIT)
 
 # Each corner reads the one extraction, since the platform has a single set of RC rules
 clock-tree: $(HANDOFF_AFTER)
@@ -144,6 +145,21 @@ clock-tree: $(HANDOFF_AFTER)
 	  CLOCK_TREE_SPEF_SS=$(HANDOFF_LAYOUT)/final.spef CLOCK_TREE_SPEF_TT=$(HANDOFF_LAYOUT)/final.spef \
 	  CLOCK_TREE_SPEF_FF=$(HANDOFF_LAYOUT)/final.spef \
 	  $(CLOCK_TREE_RUN) scripts/clock_tree.tcl
+
+# Arrival of clk at every sink by tree depth, at each corner, with the tree's share of the sign-off run's power
+CLOCK_SPREAD_CORNERS = SS TT FF
+clock-spread: $(HANDOFF_AFTER)
+	@mkdir -p $(HANDOFF_OUT)/clock_spread
+	for corner in $(CLOCK_SPREAD_CORNERS); do \
+	  CLOCK_SPREAD_DESIGN=$(HANDOFF_LAYOUT)/final.odb CLOCK_SPREAD_SPEF=$(HANDOFF_LAYOUT)/final.spef \
+	    CLOCK_SPREAD_SDC=constraints/txd_func.sdc CLOCK_SPREAD_MODE=func CLOCK_SPREAD_CORNER=$$corner \
+	    CLOCK_SPREAD_SINKS=$(HANDOFF_OUT)/clock_spread/sinks_$$corner.tsv \
+	    CLOCK_SPREAD_POWER=$(SIGNOFF_RUN_OUT)/power/instances.tsv \
+	    $(CLOCK_TREE_RUN) scripts/clock_spread.tcl > $(HANDOFF_OUT)/clock_spread/clock_spread_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_OUT)/clock_spread/clock_spread_$$corner.log; exit 1; }; \
+	  grep -q '^clock_spread: DONE' $(HANDOFF_OUT)/clock_spread/clock_spread_$$corner.log || exit 1; \
+	done
+	@sed -n '/all sinks/,/registers /p' $(HANDOFF_OUT)/clock_spread/clock_spread_SS.log
 
 # The tag loop on the signed-off layout, at SS with the sign-off run's own extraction
 tag-loop: $(HANDOFF_AFTER)

@@ -93,9 +93,10 @@ eco-ci: eco-bench-mutants eco-route-gate
 ECO_RING_RESET_VALUES = $(RING_RESET_VALUES) u_ring.invalidate_busy=0 u_ring.invalidate_request=0 \
   u_ring.u_invalidate_acknowledge_sync=0
 
-.PHONY: eco-views eco-view-compare eco-abstract-check eco-tag-loop eco-slack-compare eco-vt-share eco-clock-tree \
+.PHONY: eco-views eco-view-compare eco-abstract-check eco-tag-loop eco-slack-compare eco-vt-share eco-clock-tree eco-clock-spread \
   eco-scan-shift eco-xcheck eco-floorplan-check eco-signoff-run eco-signoff
-eco-views eco-view-compare eco-abstract-check eco-tag-loop eco-slack-compare eco-vt-share eco-clock-tree: eco-layout
+eco-views eco-view-compare eco-abstract-check eco-tag-loop eco-slack-compare eco-vt-share eco-clock-tree \
+  eco-clock-spread: eco-layout
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_HANDOFF)
 
 eco-scan-shift: eco-layout
@@ -134,10 +135,3 @@ eco-signoff-run: eco-layout eco-views
 eco-signoff: eco-layout eco-views eco-signoff-run eco-tag-loop eco-slack-compare eco-view-compare eco-abstract-check \
   eco-vt-share eco-clock-tree eco-scan-shift eco-xcheck eco-floorplan-check eco-equiv
 	@echo "ECO sign-off command and own checks passed"
-
-# BOTH RELEASES
-# Release 1.0 (1.0.1) first, then the ECO of release 1.1 on its layout
-.PHONY: signoff-all
-.NOTPARALLEL: signoff-all
-signoff-all: signoff eco-signoff
-	@echo "both releases: sign-off command and own checks passed"

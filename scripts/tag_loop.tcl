@@ -25,7 +25,7 @@ foreach path [list $design $spef $sdc] {
 }
 
 # LIBRARIES
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
     if {![llength $found]} {

@@ -4,7 +4,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_threads 8
 
 # LIBRARIES
-set flow_vts {L SL}
+# Synthesis and the flow of releases 1.0 and 1.1 take LVT and SLVT; the power recovery of release 1.2 adds RVT
+# through FLOW_VTS
+set flow_vts [expr {[info exists ::env(FLOW_VTS)] && $::env(FLOW_VTS) ne "" ? $::env(FLOW_VTS) : {L SL}}]
 set macro_master fakeram7_256x32
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $flow_vts {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]

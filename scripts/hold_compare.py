@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Hold slack of two sign-off runs of one layout's netlist, endpoint by endpoint.
+
+--before and --after are the timing folders of two sign-off runs; MODE/CORNER/sta.tsv rows 'slack min' are read
+for every mode and corner given. The check fails when the worst hold of a mode and corner is lower after than
+before, when an endpoint under --guard ps of hold before lost more than --tolerance ps, or when an endpoint is
+missing from either run. Every endpoint that lost hold is counted and the largest losses are printed.
+"""
+import argparse
+import os
+import sys
+
+
+class InputError(Exception):
+    pass
+
+
+def read_hold(path):
+    slacks = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror or error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] != "slack" or len(fields) < 2 or fields[1] != "min":
+            continue
+        if len(fields) < 6:
+            raise InputError(f"{path}:{number}: unparsed slack line: {line[:120]}")
+        try:
+            slack = float(fields[4]) * 1000.0
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed slack: {line[:120]}")
+        endpoint = fields[5]
+        slacks[endpoint] = min(slack, slacks.get(endpoint, float("inf")))
+    if not slacks:
+        raise InputError(f"{path}: no hold slack lines")
+    return slacks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--before", required=True)
+    parser.add_argument("--after", required=True)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["FF", "TT", "SS"])
+    parser.add_argument("--guard", type=float, default=10.0)
+    parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--count", type=int, default=5)
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        for mode in args.modes:
+            for corner in args.corners:
+                before = read_hold(os.path.join(args.before, mode, corner, "sta.tsv"))
+                after = read_hold(os.path.join(args.after, mode, corner, "sta.tsv"))
+                missing = sorted(set(before) ^ set(after))
+                if missing:
+                    failures.append(f"{mode} {corner}: {len(missing)} endpoints in one run only, first {missing[0]}")
+                losses = sorted(((before[end] - after[end], end) for end in before if end in after), reverse=True)
+                lost = [(loss, end) for loss, end in losses if loss > args.tolerance]
+                guarded = [(loss, end) for loss, end in lost if before[end] < args.guard]
+                worst_before = min(before.values())
+                worst_after = min(after.values())
+                print(f"hold {mode} {corner}: worst {worst_before:.2f} ps before, {worst_after:.2f} ps after; "
+                      f"{len(lost)} of {len(before)} endpoints lost more than {args.tolerance} ps, "
+                      f"{len(guarded)} of them under {args.guard} ps before")
+                for loss, end in lost[:args.count]:
+                    print(f"  {end}: {before[end]:.2f} -> {after[end]:.2f} ps ({-loss:+.2f})")
+                if worst_after < worst_before - args.tolerance:
+                    failures.append(f"{mode} {corner}: worst hold fell from {worst_before:.2f} to {worst_after:.2f} ps")
+                if worst_after < 0:
+                    failures.append(f"{mode} {corner}: hold misses by {-worst_after:.2f} ps")
+                for loss, end in guarded:
+                    failures.append(f"{mode} {corner}: {end} lost {loss:.2f} ps from {before[end]:.2f} ps")
+    except InputError as error:
+        print(f"error: {error}")
+        print("hold_compare: FAIL")
+        return 1
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("hold_compare: FAIL" if failures else "hold_compare: PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
