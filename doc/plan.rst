@@ -734,3 +734,64 @@ final netlist equal, register by register, to the synthesis of the patched
 RTL, and that synthesis equal to the patched RTL. It also plants one wrong
 gate in a copy of the final netlist and passes only when the difference is
 found. The figures of each run are in ``runs/eco_invalidate.rst``.
+
+Release 1.2 leakage recovery
+----------------------------
+
+An idle shader core gates its clocks, and the block then draws its leakage,
+twelve copies of it at the hot corner. Release 1.2 takes leakage out of the
+routed 1.1 layout by swapping cells in place for flavours of higher Vt. The
+ASAP7 flavours differ only in their implant layers, so a swap needs no new
+routing and changes no function. The netlist, sources and testbench are those
+of 1.1, and ``signoff/txd_power.toml`` freezes the ports, pins, placement,
+logic, clock tree and every metal and via layer against the 1.1 layout, with
+the goals of no added, removed or moved cell.
+
+``make power-layout`` runs ``flow/txd/power_recovery.tcl`` on the 1.1
+database with the RVT libraries added. Clock gates and clock-tree cells keep
+their masters. Every other cell of LVT or SLVT is a candidate, registers
+included:
+
+- SLVT cells go to LVT first, then every LVT cell to RVT. At SS an SLVT to
+  LVT swap saves about 65 nW on an INVx2 for about 1 ps, and LVT to RVT about
+  10 nW for 5 to 12 ps, so the first pass saves far more leakage for each ps
+  of slack. Within a pass the cells with the most slack go first.
+- A swap stands only if, in the flow's timing at SS, every endpoint keeps
+  12 ps of setup, the tag loop 45 ps and the port paths 20 ps. It is taken
+  back otherwise.
+- A higher Vt has a lighter input pin (3.5% on an inverter), which speeds up
+  the net that drives it and every other path on that net. No cell is
+  swapped whose input net carries a hold path within 12 ps of its check, or
+  a hold path from an input within 20 ps.
+- A register of higher Vt needs more hold time at its own inputs, and its
+  lighter clock pin clocks its leaf a little earlier. A register swap stands
+  only if no input of it, and no output of a register on its leaf, loses
+  hold where that hold is under the same guard.
+
+The margins come from the flow's reading of sign-off's timing and from the
+estimates of the hand-off:
+
+- Setup. Sign-off must read at least +10 ps at SS in both modes. The top
+  reads the block through its Liberty models, which agree with the routed
+  block within 0.1 ps plus 0.5% of an arc (:doc:`integration`, Checking the
+  models), 4.4 ps on a path of a whole period. The banks have a typical view
+  only, derated by 10% at SS. Their 218 ps read becomes 240 ps, and the
+  rest of the 10 ps covers a read of up to 245 ps, 12% over the typical.
+  The stage keeps 12 ps in the flow's timing, which reads register paths 4 to
+  11 ps below sign-off's (``make slack-compare`` on 1.1). Port paths are read
+  up to 6 ps above sign-off's, because the flow takes the reference register's
+  early clock, so they keep 8 ps more.
+- Hold. Hold must stay at or above 0 at FF, and it must not fall where it is
+  narrow. The flow reads hold up to 1.8 ps above sign-off's, and port paths
+  more, so the stage guards paths under 12 ps (20 ps on ports) and
+  ``make power-hold-compare`` fails when any endpoint under 10 ps of
+  sign-off's hold loses more than 0.01 ps.
+- Tag loop. The lookup must keep at least +40 ps at SS on sign-off's
+  extraction. The flow read it about 10 ps below ``make tag-loop`` on 1.1, so
+  the stage keeps 45 ps in its own timing.
+
+Sizing cells down would come after the swaps, on switching and internal
+power. The standard cells draw 21.6 mW of the 97.6 mW at TT, 7.0 mW of it in
+the clock tree, which is not touched, and the swaps use most of the slack that
+sizing would need, so release 1.2 makes swaps alone. The figures of each run
+are in ``runs/power_recovery.rst``.

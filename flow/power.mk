@@ -73,7 +73,7 @@ power-equiv: power-layout eco-synth
 	  else echo "power-equiv: the planted fault gave exit $$status, not 1"; exit 1; fi
 
 # LEAKAGE AND HOLD AGAINST RELEASE 1.1
-# Sign-off's power check of 1.1 at TT and SS and of 1.2 at SS, and 1.1's timing, side by side in folders of
+# Sign-off's power check of 1.1 at TT and SS and of 1.2 at SS and FF, and 1.1's timing, side by side in folders of
 # their own. The standard cells' leakage of 1.2 must stay within 60% of 1.1's at each corner, and hold at every
 # endpoint is compared with 1.1's.
 POWER_LEAKAGE_SHARE = 60
@@ -87,8 +87,10 @@ power-corner-runs: power-layout eco-layout
 	( $(call power_corner_run,signoff/txd_eco_corner.toml,power,SS,txd-eco-SS) ) & ss=$$!; \
 	( $(call power_corner_run,signoff/txd_eco_corner.toml,slack,TT,txd-eco-timing) ) & timing=$$!; \
 	( $(call power_corner_run,signoff/txd_power_corner.toml,power,SS,txd-power-SS) ) & power=$$!; \
-	status=0; for job in $$tt $$ss $$timing $$power; do wait $$job || status=1; done; \
-	tail -n 1 $(addprefix $(SIGNOFF_OUT)/,txd-eco-TT.log txd-eco-SS.log txd-eco-timing.log txd-power-SS.log); \
+	( $(call power_corner_run,signoff/txd_power_corner.toml,power,FF,txd-power-FF) ) & fast=$$!; \
+	status=0; for job in $$tt $$ss $$timing $$power $$fast; do wait $$job || status=1; done; \
+	tail -n 1 $(addprefix $(SIGNOFF_OUT)/,txd-eco-TT.log txd-eco-SS.log txd-eco-timing.log txd-power-SS.log \
+	  txd-power-FF.log); \
 	test $$status -eq 0
 
 power-leakage:
@@ -119,3 +121,10 @@ power-ci: power-route-gate
 .NOTPARALLEL: signoff-all
 signoff-all: signoff eco-signoff power-signoff
 	@echo "all releases: sign-off command and own checks passed"
+
+# The standard cells by Vt flavour
+.PHONY: power-picture
+power-picture: power-layout
+	@mkdir -p $(POWER_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/vt_picture.py --def $(POWER_LAYOUT)/final.def \
+	  --lef $(LAYOUT_LEFS) $(POWER_LEF) --out $(POWER_BUILD)/pictures/txd_vt.png

@@ -36,12 +36,17 @@ set released_violations [electrical_violations [file join $reports released_elec
 
 # MARGINS
 # Setup slack that every swap leaves at every endpoint in the flow's timing, and more on the tag loop. No cell is
-# swapped whose input net drives a path within hold_guard of its hold check, because the lighter pin of a higher
-# Vt speeds up that net's other paths. The margins are derived in doc/plan.rst.
+# swapped whose input net carries a path within hold_guard of its hold check, because the lighter pin of a
+# higher Vt speeds up that net's other paths. The margins are derived in doc/plan.rst.
 set setup_keep 12.0
 set tag_loop_keep 45.0
 set hold_guard 12.0
 set hold_step 0.005
+# The flow times port paths from the reference register's early clock where sign-off takes the late one, and
+# reads them up to 6 ps better. Port paths keep this much more setup, and hold paths from the inputs this much
+# more guard.
+set port_extra 8.0
+set port_keep [expr {$setup_keep + $port_extra}]
 
 proc number_or {value fallback} {
   if {[string is double -strict $value]} {
@@ -76,6 +81,9 @@ proc is_register {inst} {
 
 proc net_of {pin} {
   set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [get_nets -quiet [get_full_name $pin]]
+  }
   if {$net eq "NULL"} {
     return ""
   }
@@ -90,13 +98,67 @@ foreach net [$block getNets] {
   }
 }
 set hold_nets {}
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [all_inputs -no_clocks]] {
   if {[number_or [get_property $pin slack_min] 1e9] < $hold_guard} {
     foreach net [net_of $pin] {
       dict set hold_nets [get_full_name $net] 1
     }
   }
 }
+
+# PORT PATHS
+# The cells from each input to its first registers, and from each output back to its last registers, these
+# registers included
+set input_ports [all_inputs -no_clocks]
+set output_ports [all_outputs]
+proc port_cone {start direction} {
+  set cone {}
+  set queue $start
+  set toward [expr {$direction eq "forward" ? "input" : "output"}]
+  set onward [expr {$direction eq "forward" ? "output" : "input"}]
+  while {[llength $queue]} {
+    set pin [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach net [net_of $pin] {
+      foreach next [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+        set inst [get_property $next instance]
+        set name [get_full_name $inst]
+        if {[dict exists $cone $name]} {
+          continue
+        }
+        dict set cone $name 1
+        if {![is_register $inst]} {
+          lappend queue {*}[get_pins -of_objects $inst -filter "direction == $onward"]
+        }
+      }
+    }
+  }
+  return $cone
+}
+set input_cone [port_cone $input_ports forward]
+set output_cone [port_cone $output_ports backward]
+proc input_slack {} {
+  worst_slack_of max {ss_func ss_shift} -from $::input_ports
+}
+proc output_slack {} {
+  worst_slack_of max {ss_func ss_shift} -to $::output_ports
+}
+proc port_cell {name} {
+  expr {[dict exists $::input_cone $name] || [dict exists $::output_cone $name]}
+}
+puts "recovery: [dict size $input_cone] cells after the inputs, [dict size $output_cone] before the outputs"
+
+# Hold paths from the inputs within the wider guard keep their nets as well
+set port_hold_paths [find_timing_paths -path_delay min -scenes {ff_func ff_shift ss_func ss_shift} -from $input_ports \
+  -slack_max [expr {$hold_guard + $port_extra}] -group_path_count 100000 -endpoint_path_count 10 -unique_paths_to_endpoint]
+foreach path $port_hold_paths {
+  foreach point [get_property $path points] {
+    foreach net [net_of [get_property $point pin]] {
+      dict set hold_nets [get_full_name $net] 1
+    }
+  }
+}
+puts "recovery: [llength $port_hold_paths] hold paths from the inputs under [expr {$hold_guard + $port_extra}] ps"
 
 # TAG LOOP
 # The loop's cells are those between its start and end registers, traced through the netlist
@@ -193,9 +255,12 @@ flush stdout
 set released_leakage [standard_leakage]
 puts [format "recovery: standard-cell leakage at SS %.2f uW before" $released_leakage]
 set released_hold [worst_slack_of min {ff_func ff_shift ss_func ss_shift}]
+set released_ports [expr {min([input_slack], [output_slack])}]
+set port_floor [expr {min($port_keep, $released_ports)}]
+puts [format "recovery: port paths %.2f ps before" $released_ports]
 
 # SWAPS
-# SLVT to LVT first, since it saves about ten times the leakage per ps of slack that LVT to RVT does. Within a
+# SLVT to LVT first, since it saves far more leakage per ps of slack than LVT to RVT does. Within a
 # pass the cells with the most slack go first. A swap stands when every endpoint keeps its setup margin, the
 # tag loop its own, and hold is not lost where it is narrow.
 set swapped {}
@@ -224,11 +289,11 @@ proc leaf_pins {inst} {
   return $pins
 }
 
-proc on_tag_leaf {inst} {
+proc on_leaf_with {inst members} {
   foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock"] {
     foreach net [net_of $clock_pin] {
       foreach sink [get_pins -quiet -of_objects $net -filter "is_register_clock"] {
-        if {[dict exists $::tag_registers [get_full_name [get_property $sink instance]]]} {
+        if {[dict exists $members [get_full_name [get_property $sink instance]]]} {
           return 1
         }
       }
@@ -237,7 +302,7 @@ proc on_tag_leaf {inst} {
   return 0
 }
 
-set rejected [dict create slack 0 setup 0 tag 0 hold 0]
+set rejected [dict create slack 0 setup 0 port 0 tag 0 hold 0]
 proc try_swap {name from to register} {
   set inst [sta::find_instance $name]
   set before [cell_slack $inst]
@@ -251,12 +316,20 @@ proc try_swap {name from to register} {
     set reason slack
   } elseif {[worst_slack_of max {ss_func ss_shift}] < $::setup_keep} {
     set reason setup
-  } elseif {([dict exists $::tag_cells $name] || ($register && [on_tag_leaf $inst])) && [tag_slack] < $::tag_loop_keep} {
+  } elseif {([dict exists $::input_cone $name] || ($register && [on_leaf_with $inst $::input_cone])) &&
+            [input_slack] < $::port_floor} {
+    set reason port
+  } elseif {([dict exists $::output_cone $name] || ($register && [on_leaf_with $inst $::output_cone])) &&
+            [output_slack] < $::port_floor} {
+    set reason port
+  } elseif {([dict exists $::tag_cells $name] || ($register && [on_leaf_with $inst $::tag_registers])) &&
+            [tag_slack] < $::tag_loop_keep} {
     set reason tag
   } elseif {$register} {
+    set guard [expr {[port_cell $name] ? $::hold_guard + $::port_extra : $::hold_guard}]
     foreach pin $watched slack $held {
       set now [number_or [get_property $pin slack_min] 1e9]
-      if {$now < $slack - $::hold_step && $now < $::hold_guard} {
+      if {$now < $slack - $::hold_step && $now < $guard} {
         set reason hold
         break
       }
@@ -313,10 +386,13 @@ swap_pass "LVT to RVT" $lvt L R
 
 # MARGINS KEPT
 set setup [worst_slack_of max {ss_func ss_shift}]
+set ports [expr {min([input_slack], [output_slack])}]
 set tag [tag_slack]
 set hold [worst_slack_of min {ff_func ff_shift ss_func ss_shift}]
-puts [format "recovery: setup %.2f ps, tag loop %.2f ps, hold %.2f ps (%.2f ps before)" $setup $tag $hold $released_hold]
-if {$setup < $setup_keep || $tag < $tag_loop_keep || $hold < $released_hold - $hold_step} {
+puts [format "recovery: setup %.2f ps, ports %.2f ps, tag loop %.2f ps, hold %.2f ps (%.2f ps before)" \
+  $setup $ports $tag $hold $released_hold]
+if {$setup < $setup_keep || $ports < $port_floor || $tag < $tag_loop_keep ||
+    $hold < $released_hold - $hold_step} {
   error "recovery: a margin was not kept"
 }
 
