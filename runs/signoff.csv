@@ -31,3 +31,19 @@ txd-eco,setup_slack_ns,0.021479
 txd-eco,synth_cells,82529
 txd-eco,timed_endpoints,111278
 txd-eco,wire_length_um,872000
+txd-power,bench_fill_texels_per_lane_cycle,1
+txd-power,bench_hit_latency_cycles,5
+txd-power,bench_hit_texels_per_cycle,16
+txd-power,cell_area_um2,15376.7
+txd-power,core_area_um2,39122.5
+txd-power,die_area_um2,39994.5
+txd-power,excepted_endpoints,25568
+txd-power,exceptions,21
+txd-power,hold_slack_ns,0.00063
+txd-power,max_delays_ns,0.87
+txd-power,period_ns,0.87
+txd-power,power_mw,97.1386
+txd-power,setup_slack_ns,0.012544
+txd-power,synth_cells,82476
+txd-power,timed_endpoints,111278
+txd-power,wire_length_um,871903

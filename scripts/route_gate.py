@@ -8,6 +8,9 @@ MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 # The session defines two scenes a mode, and the timer notes at each command that it takes the first
 BENIGN_SDC_WARNINGS = ("[WARNING STA-1556] mode func has several scenes", "[WARNING STA-1556] mode shift has several scenes")
+# The kit's RVT FF library gives XOR2 and XNOR2 a third, non-unate arc group that the SS library lacks. The
+# session links the SS cell, so FF keeps the positive and negative arcs that both libraries share.
+BENIGN_LIBRARY_WARNING = re.compile(r"^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/X(N)?OR2x[12]_ASAP7_75t_R A to Y: ")
 FIGURE_KEYS = ("unrouted_nets", "macros", "illegal_macros", "supply_nets", "unconnected_supplies", "complete")
 
 
@@ -99,7 +102,8 @@ def sdc_warnings(path):
             raise InputError(f"{path}: the constraints of mode {mode} were not read to the end")
         warnings[mode] = [line for line in lines[begin + 1:end]
                           if re.search(r"\[(WARNING|ERROR)\b|^(Warning|Error)\b", line)
-                          and not any(benign in line for benign in BENIGN_SDC_WARNINGS)]
+                          and not any(benign in line for benign in BENIGN_SDC_WARNINGS)
+                          and not BENIGN_LIBRARY_WARNING.match(line)]
     return warnings
 
 

@@ -23,7 +23,7 @@ foreach tag {SS FF} {
   foreach vt $flow_vts {
     set vt_name [dict get {L LVT SL SLVT R RVT} $vt]
     foreach group {INVBUF SIMPLE AO OA} {
-      lappend corner_libs($tag) [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt_name}_${tag}_nldm_2*.lib.gz] 0]
+      lappend corner_libs($tag) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt_name}_${tag}_nldm_2*.lib.gz]] 0]
     }
     lappend corner_libs($tag) $lib_dir/asap7sc7p5t_SEQ_${vt_name}_${tag}_nldm_220123.lib
   }
