@@ -99,8 +99,12 @@ power-leakage:
 	$(PYTHON) scripts/leakage_split.py $(SIGNOFF_OUT)/txd-power-SS/power/instances.tsv \
 	  --baseline $(SIGNOFF_OUT)/txd-eco-SS/power/instances.tsv --target-share $(POWER_LEAKAGE_SHARE)
 
+# Each finding is held to signoff/pending under power_hold_
 power-hold-compare:
-	$(PYTHON) scripts/hold_compare.py --before $(SIGNOFF_OUT)/txd-eco-timing/timing --after $(SIGNOFF_OUT)/txd-power/timing
+	-$(PYTHON) scripts/hold_compare.py --before $(SIGNOFF_OUT)/txd-eco-timing/timing \
+	  --after $(SIGNOFF_OUT)/txd-power/timing > $(POWER_BUILD)/hold_compare.log 2>&1
+	@grep -E '^(hold|PASS|FAIL|error)' $(POWER_BUILD)/hold_compare.log
+	$(PYTHON) scripts/pending_gate.py power_ $(POWER_BUILD)/hold_compare.log signoff/pending
 
 # SIGN-OFF OF THE RECOVERY
 .NOTPARALLEL: power-signoff

@@ -31,3 +31,8 @@ eco11_release,signoff,21.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,"--release
 eco11_bench_sections,bench,,,,,,,patched RTL 82545 cells,"--only lock,design,bench,mutants,coverage with the patched bench's replay and reset-during-fill sections: 27 of 30 and 18 of 20 mutants caught, lines 99.7%, branches 99.4%; eco_invalidate.rst"
 release_101_clean,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,"--release run from a new checkout of cc330fb with an empty build folder (final DEF 21778e8e... again): SIGNOFF PASS (29 checks); release_1_0_1.rst"
 eco11_release_clean,signoff,21.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,"--release run from a new checkout of 4ad3348 with an empty build folder and the extended ECO bench: SIGNOFF PASS (30 checks); 207 cells added, 0 moved; mutants 90% (control 90%); eco_invalidate.rst"
+eco11_power_SS,signoff,,,,,,,patched RTL 82545 cells,"release 1.1 layout, --only power at SS (signoff/txd_eco_corner.toml): 95.84 mW, leakage 4.223 mW, standard cells 2160.7 uW; power_recovery.rst"
+eco11_power_FF,signoff,,,,,,,patched RTL 82545 cells,"release 1.1 layout, --only power at FF: 104.08 mW, leakage 2.235 mW, standard cells 172.8 uW; power_recovery.rst"
+power12_dev1,recovery,12.0,0.0,2.1,,,20970.3,patched RTL 82545 cells,"64138 swaps; flow leakage at SS 52%; sign-off setup +7.8 ps on tex_ready paths that the flow read at +13.2; DRC deck on its GDS PASS; power_recovery.rst"
+power12_dev2,recovery,12.0,0.0,2.1,,,20970.3,patched RTL 82545 cells,"port paths 20 ps and hold guard 20 ps after every input: 52266 swaps, flow leakage at SS 67%; power_recovery.rst"
+power12,recovery,12.0,0.0,2.1,,0,20970.3,patched RTL 82545 cells,"hold guard 20 ps on input hold paths only: 55137 swaps; sign-off setup +12.5 ps, hold +0.6 ps, 97.14 mW; standard-cell leakage 59.99% at SS and 57.91% at TT of 1.1; final DEF fac635da... twice; power_recovery.rst"

@@ -49,15 +49,16 @@ def main():
     parser.add_argument("--count", type=int, default=5)
     args = parser.parse_args()
 
-    failures = []
+    failed = False
     try:
         for mode in args.modes:
             for corner in args.corners:
                 before = read_hold(os.path.join(args.before, mode, corner, "sta.tsv"))
                 after = read_hold(os.path.join(args.after, mode, corner, "sta.tsv"))
+                failures = []
                 missing = sorted(set(before) ^ set(after))
                 if missing:
-                    failures.append(f"{mode} {corner}: {len(missing)} endpoints in one run only, first {missing[0]}")
+                    failures.append(f"{len(missing)} endpoints in one run only, first {missing[0]}")
                 losses = sorted(((before[end] - after[end], end) for end in before if end in after), reverse=True)
                 lost = [(loss, end) for loss, end in losses if loss > args.tolerance]
                 guarded = [(loss, end) for loss, end in lost if before[end] < args.guard]
@@ -69,19 +70,26 @@ def main():
                 for loss, end in lost[:args.count]:
                     print(f"  {end}: {before[end]:.2f} -> {after[end]:.2f} ps ({-loss:+.2f})")
                 if worst_after < worst_before - args.tolerance:
-                    failures.append(f"{mode} {corner}: worst hold fell from {worst_before:.2f} to {worst_after:.2f} ps")
+                    failures.append(f"worst hold fell from {worst_before:.2f} to {worst_after:.2f} ps")
                 if worst_after < 0:
-                    failures.append(f"{mode} {corner}: hold misses by {-worst_after:.2f} ps")
+                    failures.append(f"hold misses by {-worst_after:.2f} ps")
                 for loss, end in guarded:
-                    failures.append(f"{mode} {corner}: {end} lost {loss:.2f} ps from {before[end]:.2f} ps")
+                    failures.append(f"{end} lost {loss:.2f} ps from {before[end]:.2f} ps")
+                name = f"hold_{mode}_{corner}"
+                if failures:
+                    failed = True
+                    print(f"FAIL {name}: {len(failures)} findings")
+                    for failure in failures:
+                        print(f"  {failure}")
+                else:
+                    print(f"PASS {name}: worst {worst_after:.2f} ps, no loss under {args.guard} ps")
     except InputError as error:
         print(f"error: {error}")
         print("hold_compare: FAIL")
         return 1
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print("hold_compare: FAIL" if failures else "hold_compare: PASS")
-    return 1 if failures else 0
+    print("END hold_compare")
+    print("hold_compare: FAIL" if failed else "hold_compare: PASS")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
