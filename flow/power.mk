@@ -112,7 +112,8 @@ power-signoff-run: power-layout power-views
 	$(SIGNOFF) run $(POWER_CONFIG) -j 4 --out $(SIGNOFF_OUT)/txd-power
 
 power-signoff: power-layout power-views power-signoff-run power-tag-loop power-slack-compare power-view-compare \
-  power-abstract-check power-vt-share power-clock-tree power-scan-shift power-xcheck power-floorplan-check power-equiv \
+  power-abstract-check power-vt-share power-clock-tree power-clock-spread power-scan-shift power-xcheck power-floorplan-check \
+  power-equiv \
   power-corner-runs power-leakage power-hold-compare
 	@echo "recovery sign-off command and own checks passed"
 
