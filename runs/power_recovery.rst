@@ -368,12 +368,37 @@ The SS figure meets its target by 0.2 uW. The standard cells that still leak mos
 buffers (149.9 uW), which the release does not touch. SLVT stays on 3,225 combinational cells, on paths that
 sit within the margins, on 893 registers and on the 114 SLVT clock gates.
 
+The release run
+---------------
+
+``signoff run signoff/txd_power.toml --release -j 4`` (run ``power12_release_clean``) ran on a clone of commit
+``9034f6f``. Its build folder began empty when the clone was made at ``427c0cb``. Synthesis, the 1.0 flow and
+the 1.1 ECO were built there first (final DEFs ``21778e8e...`` and ``d0a34489...`` again, so the flow's new
+Vt setting leaves 1.0 and 1.1 as released). The clone was then brought to ``9034f6f``, whose changes reach only
+the recovery stage and what follows it, and every earlier stage reported ``inputs unchanged``. The recovery
+stage and the views were built from there, and the run took 47 minutes::
+
+  PASS  frozen       25 of 25 items passed, 232 s
+  PASS  slack        36 of 36 items passed, 994 s
+  PASS  power        4 of 4 items passed, 1410 s
+  PASS  ir           2 of 2 items passed, 1655 s
+  PASS  drc          3 of 3 items passed, 2437 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS txd-power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: ``cells_added`` 0, ``cells_removed`` 0, ``cells_moved`` 0, ``cells_resized`` 55,137,
+``nets_rerouted`` 0; setup +12.5 ps at SS, hold +0.6 ps at FF; power 97.14 mW, leakage 2.2285 mW; IR drop 1.67%
+(11.7 mV); mutants 90% (control 90%), lines 99.7%, branches 99.4%. The goals hold: ``power_mw`` 97.139 (at
+most 97.59) and ``leakage_power_mw`` 2.2285 (at most 2.2345, the banks' 2.0624 mW and 60% of 1.1's standard
+cells at TT).
+
 Own checks
 ----------
 
-``make power-signoff`` runs the whole sign-off and each own check that 1.1 runs, on the recovered layout. On
-the ``power12`` layout (``build/power``, with the record run standing in for the whole run where a check reads
-sign-off's extraction, timing or power):
+``make power-signoff`` runs the whole sign-off and each own check that 1.1 runs, on the recovered layout. The
+results below come from the ``power12`` layout in the development build (the same final DEF), with the
+release run standing in for the whole run where a check reads sign-off's extraction, timing or power. The tag
+loop and the flow against sign-off were also run on the clean build, with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -36,3 +36,4 @@ eco11_power_FF,signoff,,,,,,,patched RTL 82545 cells,"release 1.1 layout, --only
 power12_dev1,recovery,12.0,0.0,2.1,,,20970.3,patched RTL 82545 cells,"64138 swaps; flow leakage at SS 52%; sign-off setup +7.8 ps on tex_ready paths that the flow read at +13.2; DRC deck on its GDS PASS; power_recovery.rst"
 power12_dev2,recovery,12.0,0.0,2.1,,,20970.3,patched RTL 82545 cells,"port paths 20 ps and hold guard 20 ps after every input: 52266 swaps, flow leakage at SS 67%; power_recovery.rst"
 power12,recovery,12.0,0.0,2.1,,0,20970.3,patched RTL 82545 cells,"hold guard 20 ps on input hold paths only: 55137 swaps; sign-off setup +12.5 ps, hold +0.6 ps, 97.14 mW; standard-cell leakage 59.99% at SS and 57.91% at TT of 1.1; final DEF fac635da... twice; power_recovery.rst"
+power12_release_clean,signoff,12.5,0.0,0.6,,0,20970.3,patched RTL 82545 cells,"--release run on a clone of 9034f6f whose build folder began empty (final DEF fac635da... again): SIGNOFF PASS (30 checks); 0 added, removed or moved, 55137 resized, 0 nets rerouted; 97.14 mW; IR 1.67%; power_recovery.rst"
