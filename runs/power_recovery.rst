@@ -398,7 +398,12 @@ Own checks
 ``make power-signoff`` runs the whole sign-off and each own check that 1.1 runs, on the recovered layout. The
 results below come from the ``power12`` layout in the development build (the same final DEF), with the
 release run standing in for the whole run where a check reads sign-off's extraction, timing or power. The tag
-loop and the flow against sign-off were also run on the clean build, with the same figures.
+loop and the flow against sign-off were also run on the clean build, with the same figures. Then
+``make -k -o power-layout -o power-views -o power-signoff-run ... power-signoff`` ran every own check in one
+call on the clean build of commit ``5cf0eed``, with the release run's folder standing in for the whole run,
+and ended ``recovery sign-off command and own checks passed`` (exit 0, 36 minutes), the hold comparison held
+to its pending row. A literal ``make power-signoff`` with its own whole run, in one call from an empty
+build folder, was not run.
 
 .. list-table::
    :header-rows: 1
