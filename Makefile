@@ -12,6 +12,7 @@ include tools/handoff.mk
 include flow/handoff.mk
 include flow/invalidate.mk
 include flow/power.mk
+include flow/spare.mk
 
 .PHONY: help vectors model-check model bench bench-mutants early floorplan-gate ci clean
 

@@ -120,12 +120,6 @@ power-signoff: power-layout power-views power-signoff-run power-tag-loop power-s
 # CI: the recovery stage and its route gate
 power-ci: power-route-gate
 
-# ALL RELEASES
-# Release 1.0 (1.0.1), then the ECO of release 1.1 on its layout, then the recovery of release 1.2 on that
-.PHONY: signoff-all
-.NOTPARALLEL: signoff-all
-signoff-all: signoff eco-signoff power-signoff
-	@echo "all releases: sign-off command and own checks passed"
 
 # The standard cells by Vt flavour
 .PHONY: power-picture

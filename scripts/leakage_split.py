@@ -9,11 +9,13 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 BANK = re.compile(r"^fakeram")
 FILL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
-FILL_NAMES = ("FILLER_", "ECOFILL_", "TAP_", "PHY_EDGE_ROW_")
+FILL_NAMES = ("FILLER_", "ECOFILL_", "SPAREFILL_", "TAP_", "PHY_EDGE_ROW_")
+# Spare gates, flops and their tie cells (release 1.3) are named spare_*
+SPARE_NAMES = ("spare_",)
 SEQUENTIAL_MASTERS = ("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF")
 # The tree builder names its buffers clkbuf_*, and the banks' own clock buffers are bank_clock_buffer_*
 CLOCK_TREE_NAMES = ("clkbuf", "clkload", "bank_clock_buffer")
-KINDS = ("sequential", "clock gate", "clock tree", "combinational", "fill/tap/decap")
+KINDS = ("sequential", "clock gate", "clock tree", "combinational", "spare", "fill/tap/decap")
 
 
 class InputError(Exception):
@@ -23,6 +25,8 @@ class InputError(Exception):
 def kind_of(instance, cell):
     if cell.startswith(FILL_MASTERS) or instance.startswith(FILL_NAMES):
         return "fill/tap/decap"
+    if instance.startswith(SPARE_NAMES):
+        return "spare"
     if cell.startswith("ICG"):
         return "clock gate"
     if cell.startswith(SEQUENTIAL_MASTERS):
@@ -96,7 +100,10 @@ def read_table(path):
         split["logic"][0] += 1
         split["logic"][1] += leakage
         add(flavours, FLAVOURS[match.group(1)], leakage)
-        unit = instance.split(".", 1)[0] if "." in instance else "top"
+        if kind == "spare":
+            unit = "spare"
+        else:
+            unit = instance.split(".", 1)[0] if "." in instance else "top"
         add(units, unit, leakage)
 
     if split["standard"][0] == 0 or split["logic"][0] == 0:
@@ -153,14 +160,18 @@ def main():
     parser.add_argument("tables", nargs="+", help="power/instances.tsv of a sign-off power run")
     parser.add_argument("--target-share", type=float, metavar="P",
                         help="fail when standard-cell leakage exceeds P percent of the baseline's")
-    parser.add_argument("--baseline", metavar="FILE", help="instance table that --target-share refers to")
+    parser.add_argument("--baseline", metavar="FILE", help="instance table that shares refer to (--target-share)")
+    parser.add_argument("--max-standard-uw", type=float, metavar="UW",
+                        help="fail when standard-cell leakage, banks apart, exceeds UW")
     parser.add_argument("--tsv", metavar="OUT", help="also write the figures as a table")
     arguments = parser.parse_args()
 
     failures = []
     try:
-        if (arguments.target_share is None) != (arguments.baseline is None):
-            raise InputError("--target-share and --baseline must be given together")
+        if arguments.target_share is not None and arguments.baseline is None:
+            raise InputError("--target-share needs --baseline")
+        if arguments.max_standard_uw is not None and arguments.max_standard_uw <= 0:
+            raise InputError(f"--max-standard-uw {arguments.max_standard_uw} must be above 0")
         if arguments.target_share is not None and arguments.target_share <= 0:
             raise InputError(f"--target-share {arguments.target_share} must be above 0")
         rows = []
@@ -169,7 +180,25 @@ def main():
             results[path] = read_table(path)
             report(path, results[path], rows)
 
-        if arguments.baseline is not None:
+        if arguments.baseline is not None and arguments.target_share is None:
+            baseline = results.get(arguments.baseline) or read_table(arguments.baseline)
+            reference = baseline["split"]["standard"][1]
+            print(f"baseline: {arguments.baseline}, standard cells {reference:.2f} uW")
+            for path, figures in results.items():
+                leakage = figures["split"]["standard"][1]
+                print(f"  {path}: {leakage:.2f} uW, {share(leakage, reference):.2f} % of the baseline "
+                      f"({leakage - reference:+.2f} uW)")
+
+        if arguments.max_standard_uw is not None:
+            print(f"target: standard-cell leakage at most {arguments.max_standard_uw:g} uW")
+            for path, figures in results.items():
+                leakage = figures["split"]["standard"][1]
+                verdict = "PASS" if leakage <= arguments.max_standard_uw else "FAIL"
+                print(f"  {verdict} {path}: {leakage:.2f} uW")
+                if verdict == "FAIL":
+                    failures.append(f"{path} {leakage:.2f} uW over {arguments.max_standard_uw:g} uW")
+
+        if arguments.target_share is not None:
             baseline = results.get(arguments.baseline) or read_table(arguments.baseline)
             reference = baseline["split"]["standard"][1]
             limit = reference * arguments.target_share / 100.0

@@ -1,0 +1,400 @@
+#!/usr/bin/env python3
+"""Holds every released wire while the router routes only the new nets of a layout, by way of DEF.
+
+hold: DEF -> scratch DEF. Every net of NETS whose name does not match --route moves to SPECIALNETS, with its
+    regular wiring turned into special wiring of the same shapes: each segment a path of the layer's width,
+    carried half a width past both ends as regular wiring is, each RECT a path that covers it (one unit wider
+    where its centre falls between grid points), each via at its point. The router takes special nets as fixed, so it routes the --route nets alone among all the old wires.
+splice: DEF, routed scratch DEF -> DEF. The NETS entries of the --route nets come from the routed scratch DEF,
+    every other line from the first DEF, which must hold the --route nets unrouted. With --tech-lef and
+    --touching, every shape of the routed nets (vias by their layers' shapes) is then checked against the held
+    wires on its layer; those that overlap one are written to --touching, and the script fails. The router's
+    access to a pin does not always see the held wires, so this is where a via on a held wire is found.
+
+Widths come from the technology LEF (a non-default rule's width where a net has one and the rule gives it);
+via layers from the LEF and the DEF's VIAS. Any statement that is not understood stops the script.
+"""
+import argparse
+import fnmatch
+import re
+import sys
+
+
+class DefError(Exception):
+    pass
+
+
+def read_lef_layers(path):
+    text = open(path).read()
+    widths = {}
+    for match in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.S | re.M):
+        body = match.group(2)
+        kind = re.search(r"TYPE (\w+)", body)
+        width = re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M)
+        if kind and kind.group(1) == "ROUTING" and width:
+            widths[match.group(1)] = float(width.group(1))
+    via_layers = {}
+    for match in re.finditer(r"^VIA (\S+)(.*?)^END \1", text, re.S | re.M):
+        layers = re.findall(r"^\s*LAYER (\S+) ;", match.group(2), re.M)
+        via_layers[match.group(1)] = [layer for layer in layers if layer in widths]
+    return widths, via_layers
+
+
+def split_sections(text):
+    """Returns (head, NETS items, tail) where head ends before 'NETS n ;' and tail starts at 'END NETS'."""
+    start = re.search(r"^NETS (\d+) ;\n", text, re.M)
+    if not start:
+        raise DefError("no NETS section")
+    end = text.index("\nEND NETS", start.end())
+    body = text[start.end():end]
+    items = ["    - " + item if item.endswith("\n") else "    - " + item + "\n" for item in re.split(r"(?m)^    - ", body)[1:]]
+    if len(items) != int(start.group(1)):
+        raise DefError(f"NETS declares {start.group(1)} nets and holds {len(items)}")
+    return text[:start.start()], items, text[end + 1:]
+
+
+def def_vias(text, via_layers, widths):
+    layers = dict(via_layers)
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    if section:
+        for item in re.split(r"(?m)^    - ", section.group(1))[1:]:
+            name = item.split(None, 1)[0]
+            named = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", item)
+            if named:
+                layers[name] = [named.group(1), named.group(2)]
+            else:
+                layers[name] = sorted({layer for layer in re.findall(r"\+ RECT (\S+)", item) if layer in widths})
+    return layers
+
+
+def def_ndr_widths(text, units):
+    rules = {}
+    section = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    if section:
+        for item in re.split(r"(?m)^    - ", section.group(1))[1:]:
+            name = item.split(None, 1)[0]
+            rules[name] = {layer: int(width) for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", item)}
+    return rules
+
+
+TOKEN = re.compile(r"\(|\)|[^\s()]+")
+
+
+def special_wiring(routing, widths, via_layers, net_width):
+    """Regular wiring text (from '+ ROUTED' on) -> list of special path statements."""
+    statements = []
+    tokens = TOKEN.findall(routing.replace(";", " "))
+    index = 0
+
+    def point(previous):
+        nonlocal index
+        if tokens[index] != "(":
+            raise DefError(f"expected a point at {' '.join(tokens[index:index + 6])}")
+        values = []
+        index += 1
+        while tokens[index] != ")":
+            values.append(tokens[index])
+            index += 1
+        index += 1
+        if len(values) not in (2, 3):
+            raise DefError(f"point of {len(values)} values")
+        if len(values) == 3:
+            raise DefError("a point with an extension value")
+        x = previous[0] if values[0] == "*" else int(values[0])
+        y = previous[1] if values[1] == "*" else int(values[1])
+        return (x, y)
+
+    while index < len(tokens):
+        word = tokens[index]
+        if word in ("+", "NEW"):
+            index += 1
+            continue
+        if word == "ROUTED":
+            index += 1
+            continue
+        if word in ("FIXED", "COVER", "NOSHIELD"):
+            raise DefError(f"wiring of type {word}")
+        # a path: layer, options, points, vias and rects
+        layer = word
+        if layer not in widths:
+            raise DefError(f"unknown layer {layer}")
+        index += 1
+        taper = False
+        while index < len(tokens) and tokens[index] in ("TAPER", "TAPERRULE", "STYLE", "MASK"):
+            if tokens[index] == "TAPER":
+                taper = True
+                index += 1
+            else:
+                raise DefError(f"{tokens[index]} in a path")
+        previous = None
+        while index < len(tokens) and tokens[index] not in ("NEW", "+"):
+            word = tokens[index]
+            if word == "(":
+                here = point(previous if previous else (0, 0))
+                if previous is not None:
+                    width = widths[layer] if taper else net_width(layer)
+                    half = width // 2
+                    (x1, y1), (x2, y2) = previous, here
+                    if x1 != x2 and y1 != y2:
+                        raise DefError("a diagonal segment")
+                    if y1 == y2:
+                        left, right = min(x1, x2) - half, max(x1, x2) + half
+                        statements.append((layer, width, (left, y1), (right, y1)))
+                    else:
+                        bottom, top = min(y1, y2) - half, max(y1, y2) + half
+                        statements.append((layer, width, (x1, bottom), (x1, top)))
+                previous = here
+                continue
+            if word == "RECT":
+                if previous is None:
+                    raise DefError("RECT before any point")
+                if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                    raise DefError("unparsed RECT")
+                dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
+                index += 7
+                x1, y1, x2, y2 = previous[0] + dx1, previous[1] + dy1, previous[0] + dx2, previous[1] + dy2
+                # a RECT whose centre falls between two grid points grows by one unit, which only
+                # widens the obstacle
+                if x2 - x1 >= y2 - y1:
+                    y2 += (y1 + y2) % 2
+                    statements.append((layer, y2 - y1, (x1, (y1 + y2) // 2), (x2, (y1 + y2) // 2)))
+                else:
+                    x2 += (x1 + x2) % 2
+                    statements.append((layer, x2 - x1, ((x1 + x2) // 2, y1), ((x1 + x2) // 2, y2)))
+                continue
+            if word in ("VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE"):
+                raise DefError(f"{word} inside a path")
+            # a via at the last point
+            if previous is None or word not in via_layers:
+                raise DefError(f"unknown via {word}")
+            statements.append((layer, widths[layer], previous, word))
+            index += 1
+            others = [name for name in via_layers[word] if name != layer]
+            if len(others) != 1:
+                raise DefError(f"via {word} does not leave layer {layer}")
+            layer = others[0]
+    return statements
+
+
+def hold(args):
+    text = open(args.input).read()
+    widths_um, lef_vias = read_lef_layers(args.tech_lef)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    widths = {layer: round(width * units) for layer, width in widths_um.items()}
+    via_layers = def_vias(text, lef_vias, widths)
+    rules = def_ndr_widths(text, units)
+    head, items, tail = split_sections(text)
+    via_rects = via_shapes(text, args.tech_lef)
+    blockages = []
+    kept, held = [], []
+    for item in items:
+        name = item.split(None, 2)[1]
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+            if "+ ROUTED" in item:
+                raise DefError(f"net {name} to be routed has wiring already")
+            kept.append(item)
+            continue
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", item)
+        layer_widths = rules.get(rule.group(1), {}) if rule else {}
+        at = item.find("+ ROUTED")
+        connections = item if at < 0 else item[:at]
+        connections = connections.rstrip().rstrip(";").rstrip()
+        connections = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", connections)
+        lines = [connections]
+        if at >= 0 and args.as_blockages:
+            try:
+                for layer, x1, y1, x2, y2 in net_rects(item, widths, via_layers, via_rects):
+                    blockages.append(f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n")
+            except (DefError, IndexError, ValueError) as error:
+                raise DefError(f"net {name}: {error}")
+        elif at >= 0:
+            try:
+                shapes = special_wiring(item[at:], widths, via_layers,
+                                        lambda layer: layer_widths.get(layer, widths[layer]))
+            except (DefError, IndexError, ValueError) as error:
+                raise DefError(f"net {name}: {error}")
+            for number, (layer, width, start, end) in enumerate(shapes):
+                word = "+ ROUTED" if number == 0 else "NEW"
+                if isinstance(end, str):
+                    lines.append(f"      {word} {layer} {width} ( {start[0]} {start[1]} ) {end}")
+                else:
+                    lines.append(f"      {word} {layer} {width} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )")
+        held.append("\n".join(lines) + " ;\n")
+    special = re.search(r"^SPECIALNETS (\d+) ;\n", head + tail, re.M)
+    if not special:
+        raise DefError("no SPECIALNETS section")
+    # the special nets come before NETS in the writer's order
+    where = re.search(r"^SPECIALNETS (\d+) ;\n", head, re.M)
+    if not where:
+        raise DefError("SPECIALNETS does not come before NETS")
+    end = head.index("\nEND SPECIALNETS", where.end())
+    count = int(where.group(1)) + len(held)
+    head = (head[:where.start()] + f"SPECIALNETS {count} ;\n" + head[where.end():end + 1] + "".join(held)
+            + head[end + 1:])
+    if blockages:
+        section = re.search(r"^BLOCKAGES (\d+) ;\n", head, re.M)
+        if section:
+            end = head.index("END BLOCKAGES", section.end())
+            head = (head[:section.start()] + f"BLOCKAGES {int(section.group(1)) + len(blockages)} ;\n"
+                    + head[section.end():end] + "".join(blockages) + head[end:])
+        else:
+            where = re.search(r"^SPECIALNETS \d+ ;\n", head, re.M)
+            head = (head[:where.start()] + f"BLOCKAGES {len(blockages)} ;\n" + "".join(blockages)
+                    + "END BLOCKAGES\n" + head[where.start():])
+    out = head + f"NETS {len(kept)} ;\n" + "".join(kept) + tail
+    open(args.output, "w").write(out)
+    print(f"held_wires: {len(held)} nets held as special wiring, {len(kept)} left to route")
+
+
+def splice(args):
+    base = open(args.input).read()
+    routed = open(args.routed).read()
+    head, items, tail = split_sections(base)
+    _, routed_items, _ = split_sections(routed)
+    fresh = {}
+    for item in routed_items:
+        name = item.split(None, 2)[1]
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+            if "+ ROUTED" not in item:
+                raise DefError(f"net {name} is not routed in {args.routed}")
+            fresh[name] = item
+    out_items = []
+    taken = 0
+    for item in items:
+        name = item.split(None, 2)[1]
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+            if name not in fresh:
+                raise DefError(f"net {name} is missing from {args.routed}")
+            if "+ ROUTED" in item:
+                raise DefError(f"net {name} has wiring in {args.input} already")
+            out_items.append(fresh.pop(name))
+            taken += 1
+        else:
+            out_items.append(item)
+    if fresh:
+        raise DefError(f"{len(fresh)} routed nets are not in {args.input}, first {sorted(fresh)[0]}")
+    open(args.output, "w").write(head + f"NETS {len(out_items)} ;\n" + "".join(out_items) + tail)
+    print(f"held_wires: {taken} routed nets spliced into {len(out_items)}")
+    if args.tech_lef:
+        touching = overlaps(base, out_items, args)
+        with open(args.touching, "w") as handle:
+            for x, y, net, other, layer in touching:
+                handle.write(f"{x}\t{y}\t{net}\t{other}\t{layer}\n")
+        if touching:
+            print(f"held_wires: {len(touching)} shapes of the routed nets touch held wires, "
+                  f"first {touching[0][2]} and {touching[0][3]} on {touching[0][4]}")
+            raise DefError("the routed nets touch held wires")
+        print("held_wires: no routed shape touches a held wire")
+
+
+def via_shapes(text, tech_lef):
+    """{via: {layer: [(x1, y1, x2, y2)]}} from the LEF's fixed vias and the DEF's VIAS, in database units."""
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    rects = {}
+    for match in re.finditer(r"^VIA (\S+).*?\n(.*?)^END \1", open(tech_lef).read(), re.S | re.M):
+        shapes = {}
+        layer = None
+        for line in match.group(2).splitlines():
+            named = re.match(r"\s*LAYER (\S+) ;", line)
+            if named:
+                layer = named.group(1)
+                continue
+            rect = re.match(r"\s*RECT (\S+) (\S+) (\S+) (\S+) ;", line)
+            if rect and layer:
+                shapes.setdefault(layer, []).append(tuple(round(float(value) * units) for value in rect.groups()))
+        rects[match.group(1)] = shapes
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    if section:
+        for item in re.split(r"(?m)^    - ", section.group(1))[1:]:
+            shapes = {}
+            for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+                shapes.setdefault(layer, []).append((int(x1), int(y1), int(x2), int(y2)))
+            if shapes:
+                rects[item.split(None, 1)[0]] = shapes
+    return rects
+
+
+def net_rects(item, widths, via_layers, via_rects):
+    at = item.find("+ ROUTED")
+    if at < 0:
+        return []
+    rects = []
+    for layer, width, start, end in special_wiring(item[at:], widths, via_layers, lambda name: widths[name]):
+        if isinstance(end, str):
+            if end not in via_rects:
+                raise DefError(f"no shapes for via {end}")
+            for via_layer, boxes in via_rects[end].items():
+                for x1, y1, x2, y2 in boxes:
+                    rects.append((via_layer, start[0] + x1, start[1] + y1, start[0] + x2, start[1] + y2))
+        elif start[1] == end[1]:
+            rects.append((layer, start[0], start[1] - width // 2, end[0], start[1] + width // 2))
+        else:
+            rects.append((layer, start[0] - width // 2, start[1], start[0] + width // 2, end[1]))
+    return rects
+
+
+def overlaps(text, items, args):
+    """Shapes of the routed nets that overlap a shape of another net on the same layer: (x, y, net, other, layer)."""
+    widths_um, lef_vias = read_lef_layers(args.tech_lef)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    widths = {layer: round(width * units) for layer, width in widths_um.items()}
+    via_layers = def_vias(text, lef_vias, widths)
+    via_rects = via_shapes(text, args.tech_lef)
+    tile = 1000
+    held = {}
+    routed = []
+    for item in items:
+        name = item.split(None, 2)[1]
+        try:
+            rects = net_rects(item, widths, via_layers, via_rects)
+        except (DefError, IndexError, ValueError) as error:
+            raise DefError(f"net {name}: {error}")
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+            routed += [(name, rect) for rect in rects]
+            continue
+        for rect in rects:
+            layer, x1, y1, x2, y2 = rect
+            for gx in range(x1 // tile, x2 // tile + 1):
+                for gy in range(y1 // tile, y2 // tile + 1):
+                    held.setdefault((layer, gx, gy), []).append((name, rect))
+    found = set()
+    for name, (layer, x1, y1, x2, y2) in routed:
+        for gx in range(x1 // tile, x2 // tile + 1):
+            for gy in range(y1 // tile, y2 // tile + 1):
+                for other, (_, a1, b1, a2, b2) in held.get((layer, gx, gy), []):
+                    if a1 < x2 and a2 > x1 and b1 < y2 and b2 > y1:
+                        found.add(((x1 + x2) // 2, (y1 + y2) // 2, name, other, layer))
+    return sorted(found)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("action", choices=("hold", "splice"))
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--routed")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--tech-lef")
+    parser.add_argument("--route", nargs="+", required=True, help="name patterns of the nets to route")
+    parser.add_argument("--touching", help="splice: where to write the routed shapes that touch held wires")
+    parser.add_argument("--as-blockages", action="store_true",
+                        help="hold: the held wires become routing blockages on their layers, their nets special nets with no wiring")
+    args = parser.parse_args()
+    try:
+        if args.action == "hold":
+            if not args.tech_lef:
+                raise DefError("hold needs --tech-lef")
+            hold(args)
+        else:
+            if not args.routed:
+                raise DefError("splice needs --routed")
+            if bool(args.tech_lef) != bool(args.touching):
+                raise DefError("splice checks for touching shapes with both --tech-lef and --touching")
+            splice(args)
+    except (DefError, OSError) as error:
+        print(f"held_wires: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

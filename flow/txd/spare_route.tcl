@@ -1,0 +1,41 @@
+# RELEASE 1.3, SECOND STEP: THE TIE NETS ROUTED AMONG THE HELD WIRES
+# A session of its own reads the scratch DEF of flow/txd/held_wires.py, in which every released net is special
+# wiring and only the tie nets of the spares are left to route. The router then routes them alone, between the
+# released wires, and this step writes them back out for the splice.
+#
+# Environment: SPARE_SCRATCH (the scratch DEF), SPARE_ROUTED (the DEF to write), SPARE_REPORTS (a folder), and
+# FLOW_VTS as for the flow.
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $flow_threads
+set reports $::env(SPARE_REPORTS)
+file mkdir $reports
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_def $::env(SPARE_SCRATCH)
+set block [ord::get_db_block]
+
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend routed [$net getName]
+  }
+}
+if {![llength $routed]} {
+  error "spare route: no net left to route"
+}
+foreach name $routed {
+  if {![string match spare_* $name]} {
+    error "spare route: $name is left to route but is no tie net of the spares"
+  }
+}
+puts "spare route: [llength $routed] tie nets to route"
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file [file join $reports congestion_ties.rpt] -verbose
+detailed_route -output_drc [file join $reports drc.rpt] -droute_end_iter 64 -verbose 1
+check_antennas -report_file [file join $reports antenna.rpt]
+write_def $::env(SPARE_ROUTED)
