@@ -795,3 +795,134 @@ power. The standard cells draw 21.6 mW of the 97.6 mW at TT, 7.0 mW of it in
 the clock tree, which is not touched, and the swaps use most of the slack that
 sizing would need, so release 1.2 makes swaps alone. The figures of each run
 are in ``runs/power_recovery.rst``.
+
+Spare cells
+-----------
+
+Release 1.3 adds spare cells. A fix found after the base layers are made must be wired from cells that
+already stand in the layout, or it needs a new base set. The release adds
+spare gates and flops to the routed 1.2 layout, in its whitespace, with
+their inputs tied, so that a later fix changes metal and vias alone. It also
+gives back the narrow input hold that release 1.2 lost against 1.1. The
+netlist, sources and testbench are those of 1.1; ``signoff/txd_spare.toml``
+holds the ports, pins, outline, placement, netlist and clock tree against the
+1.2 layout, with the spares named apart.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The 1.2 layout holds 90,349 standard cells besides fill, taps and decaps.
+About 1% of them makes some 900 spare and tie cells. A group holds what a
+late fix of control logic usually needs:
+
+- two inverters (INVx1), a NAND2x1, a NOR2x1, an AOI21x1 and an OAI21x1;
+- an AO22x1 as the 2:1 mux: the kit has no mux cell, and an AO22 with one
+  of the group's inverters on the select is one;
+- a BUFx4, to drive a net of some length or fanout;
+- a scan flop, SDFHx1, the master of the design's own registers, so that a
+  fix that adds state can be stitched into a chain by metal as well;
+- a TIEHIx1 and a TIELOx1 of its own.
+
+That is nine spares and two ties, 11 cells a group. All are RVT: they leak
+least, the block's standard-cell leakage has its own target, and a fix that
+lands on a timing-critical path is rare enough to be sized by its own ECO.
+The SLVT share counts the spares as cells.
+
+Spacing
+~~~~~~~
+
+A fix takes a net to a spare and the spare's output back, so the spare's
+x1 output drives a wire as long as the distance from the fix to the group.
+At SS an RVT INVx1 reaches 80 ps of output slew, the block's clock-path
+limit, at about 5.4 fF. Two inputs take some 1.2 fF, and the platform's
+extraction rules give 0.173 fF per um of signal wire, so the leg back may be
+about 24 um long. Every standard cell must therefore have a group within
+24 um (Manhattan) of it.
+
+The groups stand on a grid over both placement areas: the arm of the L above
+the bank row (with the strip of rows under the notch) and the strip along the
+south edge. Each area is cut into tiles no larger than 18 x 18 um, and each
+tile that holds rows gets a group at the centre of its row area: 14 x 5 tiles
+over the arm, 50 of which hold rows, and 14 x 3 over the strip, 92 groups in
+all. A tile of 16.8 x 17.2 um has every point within 17 um of its centre,
+which leaves some 7 um for a group's offset from its grid point within the
+whitespace. The groups so cover every unit, the ring node and its counters,
+the tag unit, the front end and the store side included.
+
+That gives 828 spares and 184 ties, 1,012 cells: 0.92% and 1.12% of the
+placed cells.
+
+Placement
+~~~~~~~~~
+
+Only sites that fill or decap held are used, never within a site of a
+released cell, outside the bank row's blockage and its halos, and at least
+the core margin (1.08 um) from the notch. The gates and ties of a group
+stand within 12 um of its grid point, nearest first. Every spare stands in
+its row's orientation on the site grid. The fill under the spares is taken
+out, and the gaps left round them are filled again under new names
+(``SPAREFILL_*``).
+
+The tie nets are routed without moving a released wire. A scratch DEF holds
+every released net as special wiring of the same shapes, so the router
+routes only the tie nets among them, and the routed tie nets are spliced
+back into the layout (``flow/txd/held_wires.py``). For this, a spare stands
+only where its pins can be reached among the held wires
+(``flow/txd/route_room.py``):
+
+- no released wire or via on Metal1 over it, each wire taken 54 nm (one site)
+  wider on both sides for the spacing of a new via;
+- at most three of the six Metal2 tracks of its row taken over it;
+- for the flop, none of the five Metal2 tracks that its own pins and shapes
+  take. The flop looks up to 24 um from its grid point for such a site.
+
+The router's own pin access decides the rest. A spare that it finds no way
+into, or whose pin via lands on a held wire, is placed again elsewhere, at
+most six placements in all.
+
+Each input is tied to its group's tie: the TIELO takes the flop's D, SI, SE
+and CLK, the buffer, both inverters, the NOR2 and the OAI21 (12 inputs), the
+TIEHI the NAND2, the AOI21 and the AO22 (9). Twelve inputs on a tie is the
+limit, so that a tie serves its own group alone and its net stays short;
+sign-off's ``electrical`` check holds the ties' load to their Liberty limits.
+The outputs stay open. The flop's clock is tied low, so it is on no chain and off the
+clock tree. Spares, ties and tie nets are dont_touch in the database.
+
+A metal-only fix is wired from these cells as :doc:`integration` (Metal-only
+changes) describes.
+
+Input hold
+~~~~~~~~~~
+
+An input is timed from the clock arrival at a reference register near the
+mean of all registers' arrivals (``at_mean_arrival`` in the constraints), at
+each corner on its own. The flow loads both corners in one session, and
+there the fast corner's input hold paths read tens of ps better than in a
+session of one corner, which is how sign-off reads them. Release 1.2's
+register swaps moved that mean a fraction of a ps earlier, so the 12 input
+hold paths of ``power_hold_*_FF`` lost 0.31 to 0.43 ps, although no cell on
+them was swapped.
+
+The stage reads port paths as sign-off does: ``flow/txd/port_timing.tcl``
+loads one corner and one mode, reads the layout's database and extraction,
+and lets the constraints pick the reference register for that corner. Every
+input hold path under 12 ps at FF in release 1.1 must come out at least 1 ps
+above its 1.1 hold in this reading, which covers the difference between the
+flow's and sign-off's choice of reference register. The cells already on
+such a path, its delay cells first, take RVT where the setup through them
+keeps 20 ps and no other path under 12 ps through their input nets loses
+hold. No cell is added. ``make spare-ports`` compares this reading of the
+port paths with sign-off's, and ``make spare-hold-compare`` holds every
+endpoint against 1.1's sign-off hold at FF, TT and SS in both modes.
+
+Margins
+~~~~~~~
+
+The margins of release 1.2 stand: setup at least +10 ps at SS in both modes,
+hold at least 0 everywhere, the tag loop at least +40 ps, clock-path slew at
+most 80 ps, IR drop at most 3%, SLVT at most 28%. The stage fails if its
+own timing loses more than 1 ps of setup or of the tag loop against 1.2, or
+any hold. The tie wires add load to their neighbours, but no released wire
+moves, and ``make spare-insertion`` holds every clock's insertion within
+1 ps of release 1.2's. The figures of each run are in
+``runs/spare_cells.rst``.

@@ -25,7 +25,7 @@ port_read = PORT_DB=$(1) PORT_SPEF=$(2) PORT_CORNER=$(3) PORT_MODE=$(4) PORT_OUT
 # (flow/txd/spare_finish.tcl), which reads the input hold paths of 1.1 and of the start at FF in each mode.
 SPARE_ROUTE = $(SPARE_BUILD)/route
 # A spare stands only where the released wires, each widened by one site (54 nm) on both sides, leave Metal1 free
-# and take at most this many of a row's seven Metal2 tracks (doc/plan.rst, Spare cells)
+# and take at most this many of a row's six Metal2 tracks (doc/plan.rst, Spare cells)
 SPARE_M2_BLOCKED = 3
 # The router's pin access decides the last few sites: a spare that it finds no way into, or whose pin via lands
 # on a held wire, is placed again elsewhere, at most this many placements in all
