@@ -876,9 +876,18 @@ only where its pins can be reached among the held wires
 - for the flop, none of the five Metal2 tracks that its own pins and shapes
   take. The flop looks up to 24 um from its grid point for such a site.
 
-The router's own pin access decides the rest. A spare that it finds no way
-into, or whose pin via lands on a held wire, is placed again elsewhere, at
-most six placements in all.
+In the scratch DEF every clock wire is held one track pitch wider on each
+side, so that the tie nets keep a free track from the clock tree: a tie
+wire beside a clock leaf added up to 0.06 ps to its insertion in sign-off's
+extraction and cost up to 0.09 ps of hold on narrow paths (run
+``spare_dev2`` in ``runs/spare_cells.rst``). The router's own pin access
+decides the rest. A spare that it finds no way
+into, or whose pin via lands on a held wire, is placed again elsewhere. The
+router does not see every spacing to a held via either, so the stage runs
+the router's rule check round each group's tie nets on the spliced layout
+(``flow/txd/spare_drc.tcl``); a spot where a tie net comes too near a held
+wire becomes a routing blockage, and the ties are routed again. At most
+eight routings in all.
 
 Each input is tied to its group's tie: the TIELO takes the flop's D, SI, SE
 and CLK, the buffer, both inverters, the NOR2 and the OAI21 (12 inputs), the
@@ -903,12 +912,17 @@ register swaps moved that mean a fraction of a ps earlier, so the 12 input
 hold paths of ``power_hold_*_FF`` lost 0.31 to 0.43 ps, although no cell on
 them was swapped.
 
-The stage reads port paths as sign-off does: ``flow/txd/port_timing.tcl``
-loads one corner and one mode, reads the layout's database and extraction,
-and lets the constraints pick the reference register for that corner. Every
-input hold path under 12 ps at FF in release 1.1 must come out at least 1 ps
-above its 1.1 hold in this reading, which covers the difference between the
-flow's and sign-off's choice of reference register. The cells already on
+The stage reads port paths as sign-off does. ``flow/txd/port_timing.tcl``
+loads one corner and one mode in sign-off's timer, the one that the views'
+arrival step uses, reads the layout's DEF with parasitics extracted as
+sign-off extracts them (``flow/txd/port_extract.tcl``: the platform's
+extraction rules at their first model, with the platform's via resistances),
+and lets the constraints pick the reference register for that corner. The
+flow's own extraction reads some long port nets a quarter lighter, so port
+setup read on it came out up to 28 ps above sign-off's. Every input hold path
+under 12 ps at FF in release 1.1 must come out at least 1 ps above its 1.1
+hold in this reading; the 1 ps covers a reference register picked a fraction
+of a ps off the mean and the load of the tie wires. The cells already on
 such a path, its delay cells first, take RVT where the setup through them
 keeps 20 ps and no other path under 12 ps through their input nets loses
 hold. No cell is added. ``make spare-ports`` compares this reading of the

@@ -15,9 +15,13 @@ SPARE_FLOP_SPREAD_UM = 30
 SPARE_TIE_FANOUT = 12
 SPARE_CORE_MARGIN_UM = 1.08
 
-# port_read DATABASE, SPEF, CORNER, MODE, OUT, FLAVOURS: one session of one corner on a layout's port paths
-port_read = PORT_DB=$(1) PORT_SPEF=$(2) PORT_CORNER=$(3) PORT_MODE=$(4) PORT_OUT=$(5) FLOW_VTS="$(6)" \
-	$(PNR_RUN_IN) flow/txd/port_timing.tcl > $(basename $(5)).log 2>&1 || { tail -5 $(basename $(5)).log; exit 1; }
+# port_extract DEF, SPEF: the layout extracted as sign-off extracts it, for the port reads
+port_extract = PORT_DEF=$(1) PORT_SPEF_OUT=$(2) FLOW_VTS="$(SPARE_VTS)" $(TIMER_RUN) flow/txd/port_extract.tcl \
+	> $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
+# port_read DEF, SPEF, CORNER, MODE, OUT, FLAVOURS: one session of one corner on a layout's port paths, in
+# sign-off's timer
+port_read = PORT_DEF=$(1) PORT_SPEF=$(2) PORT_CORNER=$(3) PORT_MODE=$(4) PORT_OUT=$(5) FLOW_VTS="$(6)" \
+	$(TIMER_RUN) flow/txd/port_timing.tcl > $(basename $(5)).log 2>&1 || { tail -5 $(basename $(5)).log; exit 1; }
 
 # The stage runs in four steps: the spares placed (flow/txd/spare_cells.tcl); every released wire held as special
 # wiring while the tie nets alone are routed in a session of their own (flow/txd/held_wires.py,
@@ -28,44 +32,66 @@ SPARE_ROUTE = $(SPARE_BUILD)/route
 # and take at most this many of a row's six Metal2 tracks (doc/plan.rst, Spare cells)
 SPARE_M2_BLOCKED = 3
 # The router's pin access decides the last few sites: a spare that it finds no way into, or whose pin via lands
-# on a held wire, is placed again elsewhere, at most this many placements in all
-SPARE_ATTEMPTS = 6
+# on a held wire, is placed again elsewhere. Where the router's rule check then finds a tie net too near a held
+# wire (within SPARE_DRC_MARGIN_UM of a group's tie nets), that spot is kept out and the ties are routed again.
+# At most this many routings in all.
+SPARE_ATTEMPTS = 8
+SPARE_DRC_MARGIN_UM = 1.0
 SPARE_WIRE_MARGIN = 54
 # The Metal2 tracks, by offset in a row of orientation N, that the scan flop's own shapes take
 SPARE_FLOP_TRACKS = 45,81,117,153,189
 SPARE_TIE_NETS = 'spare_*'
+# The tie nets keep one track pitch clear of every clock wire, so that they add no coupling to the clock tree
+SPARE_CLOCK_CLEARANCE = M1=36,M2=36,M3=36,M4=48,M5=48,M6=64,M7=64
 SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SPARE_BUILD)/routed && \
 	mkdir -p $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE)/reports $(SPARE_BUILD)/routed && \
 	cp $(POWER_LAYOUT)/final.odb $(SPARE_BUILD)/start/txd.odb && cp $(POWER_LAYOUT)/final.spef $(SPARE_BUILD)/start/txd.spef && \
+	{ ( $(call port_extract,$(ECO_LAYOUT)/final.def,$(SPARE_PORTS)/before.spef) ) & before=$$!; \
+	  ( $(call port_extract,$(POWER_LAYOUT)/final.def,$(SPARE_PORTS)/start.spef) ) & start=$$!; \
+	  wait $$before; before=$$?; wait $$start; test $$before -eq 0 -a $$? -eq 0; } && \
 	for mode in func shift; do \
-	  ( $(call port_read,$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef,FF,$$mode,$(SPARE_PORTS)/before_FF_$$mode.tsv,L SL) ) & before=$$!; \
-	  ( $(call port_read,$(POWER_LAYOUT)/final.odb,$(POWER_LAYOUT)/final.spef,FF,$$mode,$(SPARE_PORTS)/start_FF_$$mode.tsv,$(SPARE_VTS)) ) & start=$$!; \
+	  ( $(call port_read,$(ECO_LAYOUT)/final.def,$(SPARE_PORTS)/before.spef,FF,$$mode,$(SPARE_PORTS)/before_FF_$$mode.tsv,L SL) ) & before=$$!; \
+	  ( $(call port_read,$(POWER_LAYOUT)/final.def,$(SPARE_PORTS)/start.spef,FF,$$mode,$(SPARE_PORTS)/start_FF_$$mode.tsv,$(SPARE_VTS)) ) & start=$$!; \
 	  wait $$before; before=$$?; wait $$start; test $$before -eq 0 -a $$? -eq 0 || exit 1; \
 	done && \
 	$(PYTHON) flow/txd/route_room.py --def $(POWER_LAYOUT)/final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --m2-blocked $(SPARE_M2_BLOCKED) --margin $(SPARE_WIRE_MARGIN) --output $(SPARE_BUILD)/start/room.tsv && \
 	$(PYTHON) flow/txd/route_room.py --def $(POWER_LAYOUT)/final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --mask-n $(SPARE_FLOP_TRACKS) --margin $(SPARE_WIRE_MARGIN) --output $(SPARE_BUILD)/start/room_strict.tsv && \
+	rm -f $(SPARE_ROUTE)/keepouts.tsv && touch $(SPARE_ROUTE)/keepouts.tsv && place=1 && \
 	for attempt in $$(seq 1 $(SPARE_ATTEMPTS)); do \
-	  FLOW_VTS="$(SPARE_VTS)" TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_cells.tcl || exit 1; \
+	  if [ $$place -eq 1 ]; then \
+	    FLOW_VTS="$(SPARE_VTS)" TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_cells.tcl || exit 1; \
+	    : > $(SPARE_ROUTE)/keepouts.tsv; \
+	  fi; \
 	  $(PYTHON) flow/txd/held_wires.py hold --input $(SPARE_BUILD)/spare/txd.def --output $(SPARE_ROUTE)/scratch.def \
-	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --route $(SPARE_TIE_NETS) || exit 1; \
-	  rm -f $(SPARE_ROUTE)/touching.tsv; \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --route $(SPARE_TIE_NETS) \
+	    --clock-clearance $(SPARE_CLOCK_CLEARANCE) --keepouts $(SPARE_ROUTE)/keepouts.tsv || exit 1; \
+	  rm -f $(SPARE_ROUTE)/touching.tsv $(SPARE_ROUTE)/drc.tsv; place=1; \
 	  if SPARE_SCRATCH=$(SPARE_ROUTE)/scratch.def SPARE_ROUTED=$(SPARE_ROUTE)/scratch_routed.def \
 	    SPARE_REPORTS=$(SPARE_ROUTE)/reports FLOW_VTS="$(SPARE_VTS)" $(PNR_RUN_IN) flow/txd/spare_route.tcl \
 	    > $(SPARE_ROUTE)/spare_route.log 2>&1; then \
 	    if $(PYTHON) flow/txd/held_wires.py splice --input $(SPARE_BUILD)/spare/txd.def \
 	      --routed $(SPARE_ROUTE)/scratch_routed.def --output $(SPARE_ROUTE)/routed.def --route $(SPARE_TIE_NETS) \
 	      --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --touching $(SPARE_ROUTE)/touching.tsv; then \
-	      echo "spare: tie nets routed in placement $$attempt"; break; \
+	      DEF_IN=$(SPARE_ROUTE)/routed.def SPARE_DRC_OUT=$(SPARE_ROUTE)/drc.tsv SPARE_DRC_MARGIN=$(SPARE_DRC_MARGIN_UM) \
+	        FLOW_VTS="$(SPARE_VTS)" $(PNR_RUN_IN) flow/txd/spare_drc.tcl > $(SPARE_ROUTE)/spare_drc.log 2>&1 \
+	        || { tail -5 $(SPARE_ROUTE)/spare_drc.log; exit 1; }; \
+	      grep '^spare drc' $(SPARE_ROUTE)/spare_drc.log; \
+	      if [ ! -s $(SPARE_ROUTE)/drc.tsv ]; then echo "spare: tie nets routed clean in attempt $$attempt"; break; fi; \
+	      place=0; \
 	    fi; \
 	  fi; \
 	  cp $(SPARE_ROUTE)/spare_route.log $(SPARE_ROUTE)/spare_route_$$attempt.log; \
-	  test $$attempt -lt $(SPARE_ATTEMPTS) || { echo "spare: no clean routing after $$attempt placements"; exit 1; }; \
-	  if [ -s $(SPARE_ROUTE)/touching.tsv ]; then \
+	  test $$attempt -lt $(SPARE_ATTEMPTS) || { echo "spare: no clean routing after $$attempt attempts"; exit 1; }; \
+	  if [ $$place -eq 0 ]; then \
+	    cp $(SPARE_ROUTE)/drc.tsv $(SPARE_ROUTE)/drc_$$attempt.tsv; cat $(SPARE_ROUTE)/drc.tsv >> $(SPARE_ROUTE)/keepouts.tsv; \
+	  elif [ -s $(SPARE_ROUTE)/touching.tsv ]; then \
 	    cp $(SPARE_ROUTE)/touching.tsv $(SPARE_ROUTE)/touching_$$attempt.tsv; \
+	    lines=$$(wc -l < $(SPARE_BUILD)/start/room.tsv); \
 	    $(PYTHON) flow/txd/route_room.py --touching $(SPARE_ROUTE)/touching.tsv --def $(SPARE_BUILD)/spare/txd.def \
-	      --cell-lef $(POWER_LEF) --output $(SPARE_BUILD)/start/room.tsv || exit 1; \
+	      --cell-lef $(POWER_LEF) --output $(SPARE_BUILD)/start/room.tsv --keepouts $(SPARE_ROUTE)/keepouts.tsv || exit 1; \
+	    test $$(wc -l < $(SPARE_BUILD)/start/room.tsv) -gt $$lines || place=0; \
 	  else \
 	    $(PYTHON) flow/txd/route_room.py --unreached $(SPARE_ROUTE)/spare_route.log --def $(SPARE_BUILD)/spare/txd.def \
 	      --cell-lef $(POWER_LEF) --output $(SPARE_BUILD)/start/room.tsv || exit 1; \
@@ -76,8 +102,8 @@ SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SP
 	FLOW_VTS="$(SPARE_VTS)" TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_finish.tcl && \
 	$(call gds_merge,$(SPARE_LAYOUT),$(POWER_LEF),$(POWER_GDS))
 
-SPARE_STAGE_FILES = flow/txd/spare_cells.tcl flow/txd/held_wires.py flow/txd/route_room.py flow/txd/spare_route.tcl flow/txd/def_to_db.tcl \
-  flow/txd/spare_finish.tcl flow/txd/port_timing.tcl
+SPARE_STAGE_FILES = flow/txd/spare_cells.tcl flow/txd/spare_drc.tcl flow/txd/held_wires.py flow/txd/route_room.py flow/txd/spare_route.tcl flow/txd/def_to_db.tcl \
+  flow/txd/spare_finish.tcl flow/txd/port_timing.tcl flow/txd/port_extract.tcl
 
 .PHONY: spare-layout
 spare-layout: power-layout
@@ -139,12 +165,14 @@ spare-check: spare-layout
 	  then echo "spare-check: the open input was found"; else echo "spare-check: the open input was not found"; exit 1; fi
 
 # PORT PATHS, ONE CORNER A SESSION
-# Setup at SS and hold at FF in each mode, as sign-off reads them, against the sign-off run's timing
+# Setup at SS and hold at FF in each mode, read as the stage reads them (sign-off's timer, one corner a session,
+# the layout extracted as sign-off extracts it), against the sign-off run's timing
 spare-ports: spare-layout
 	@mkdir -p $(SPARE_BUILD)/port_reads
+	$(call port_extract,$(SPARE_LAYOUT)/final.def,$(SPARE_BUILD)/port_reads/final.spef)
 	for mode in func shift; do \
-	  ( $(call port_read,$(SPARE_LAYOUT)/final.odb,$(SPARE_LAYOUT)/final.spef,SS,$$mode,$(SPARE_BUILD)/port_reads/SS_$$mode.tsv,$(SPARE_VTS)) ) & slow=$$!; \
-	  ( $(call port_read,$(SPARE_LAYOUT)/final.odb,$(SPARE_LAYOUT)/final.spef,FF,$$mode,$(SPARE_BUILD)/port_reads/FF_$$mode.tsv,$(SPARE_VTS)) ) & fast=$$!; \
+	  ( $(call port_read,$(SPARE_LAYOUT)/final.def,$(SPARE_BUILD)/port_reads/final.spef,SS,$$mode,$(SPARE_BUILD)/port_reads/SS_$$mode.tsv,$(SPARE_VTS)) ) & slow=$$!; \
+	  ( $(call port_read,$(SPARE_LAYOUT)/final.def,$(SPARE_BUILD)/port_reads/final.spef,FF,$$mode,$(SPARE_BUILD)/port_reads/FF_$$mode.tsv,$(SPARE_VTS)) ) & fast=$$!; \
 	  wait $$slow; slow=$$?; wait $$fast; test $$slow -eq 0 -a $$? -eq 0 || exit 1; \
 	done
 	$(PYTHON) scripts/slack_compare.py --ports $(SPARE_BUILD)/port_reads --signoff $(SIGNOFF_OUT)/txd-spare/timing \

@@ -29,13 +29,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_
 # spare_* are the spare gates, flops and ties with their tie nets; the others are the cells already on the
 # narrow input hold paths that take RVT (build/spare/finish/reports/hold_swaps.tsv)
 except = ["spare_*",
-  "hold15028", "hold15084", "hold15086", "hold15088", "hold15092", "hold15094", "hold15100", "hold15104",
-  "hold15108", "hold15110", "hold15116", "hold15118", "hold15122", "hold15126", "hold15132", "hold15150",
-  "hold15152", "hold15158", "hold15160", "hold15162", "hold15192", "hold15294", "hold15744", "hold15757",
-  "port_buffer_req_key_09950", "port_buffer_ring_in_data_010096", "port_buffer_ring_in_data_110097",
-  "port_buffer_ring_in_data_210098", "port_buffer_ring_in_data_310099", "port_buffer_ring_in_data_410100",
-  "port_buffer_ring_in_data_510101", "port_buffer_ring_in_data_610102", "port_buffer_ring_in_data_710103",
-  "port_buffer_ring_in_valid10104", "u_fe.u_fetch_queue._0977_"]
+  "hold15028", "hold15064", "hold15084", "hold15086", "hold15088", "hold15090", "hold15092", "hold15094",
+  "hold15096", "hold15100", "hold15104", "hold15108", "hold15110", "hold15116", "hold15118", "hold15122",
+  "hold15126", "hold15128", "hold15132", "hold15142", "hold15144", "hold15150", "hold15152", "hold15158",
+  "hold15160", "hold15162", "hold15172", "hold15176", "hold15192", "hold15208", "hold15220", "hold15294",
+  "hold15744", "hold15757", "port_buffer_req_key_09950", "port_buffer_ring_in_data_010096",
+  "port_buffer_ring_in_data_110097", "port_buffer_ring_in_data_210098", "port_buffer_ring_in_data_310099",
+  "port_buffer_ring_in_data_410100", "port_buffer_ring_in_data_510101", "port_buffer_ring_in_data_610102",
+  "port_buffer_ring_in_data_710103", "port_buffer_ring_in_valid10104", "u_fe.u_fetch_queue._0977_",
+  "u_fe.u_fetch_queue._1285_"]
 reason = "spare_* are the spare cells, ties and tie nets of release 1.3 (doc/plan.rst, Spare cells); the delay cells, port buffers and inverter named after them take RVT to give the input hold paths of release 1.1 back (doc/plan.rst, Spare cells, Input hold)"
 
 [[goal]]

@@ -4,7 +4,11 @@
 hold: DEF -> scratch DEF. Every net of NETS whose name does not match --route moves to SPECIALNETS, with its
     regular wiring turned into special wiring of the same shapes: each segment a path of the layer's width,
     carried half a width past both ends as regular wiring is, each RECT a path that covers it (one unit wider
-    where its centre falls between grid points), each via at its point. The router takes special nets as fixed, so it routes the --route nets alone among all the old wires.
+    where its centre falls between grid points), each via at its point. With --clock-clearance, the shapes of
+    the clock nets (vias by their metal shapes) grow by the given amount on every side, so that the routed nets
+    keep that far from the clock tree and add no coupling to it; the splice keeps the real shapes. With
+    --keepouts, the boxes where the router's rule check found a routed net too near a held wire become routing
+    blockages, on a cut layer and the metal on both sides of it, for the next routing. The router takes special nets as fixed, so it routes the --route nets alone among all the old wires.
 splice: DEF, routed scratch DEF -> DEF. The NETS entries of the --route nets come from the routed scratch DEF,
     every other line from the first DEF, which must hold the --route nets unrouted. With --tech-lef and
     --touching, every shape of the routed nets (vias by their layers' shapes) is then checked against the held
@@ -176,6 +180,32 @@ def special_wiring(routing, widths, via_layers, net_width):
     return statements
 
 
+def widened(shapes, clearance, via_rects, widths):
+    """The shapes of a held net grown by the clearance of their layer on every side, vias by their metal shapes."""
+    out = []
+    for layer, width, start, end in shapes:
+        grow = clearance.get(layer, 0)
+        if isinstance(end, str):
+            out.append((layer, width, start, end))
+            for via_layer, boxes in via_rects.get(end, {}).items():
+                more = clearance.get(via_layer, 0)
+                if via_layer not in widths or not more:
+                    continue
+                for x1, y1, x2, y2 in boxes:
+                    x1, y1, x2, y2 = start[0] + x1 - more, start[1] + y1 - more, start[0] + x2 + more, start[1] + y2 + more
+                    if x2 - x1 >= y2 - y1:
+                        y2 += (y1 + y2) % 2
+                        out.append((via_layer, y2 - y1, (x1, (y1 + y2) // 2), (x2, (y1 + y2) // 2)))
+                    else:
+                        x2 += (x1 + x2) % 2
+                        out.append((via_layer, x2 - x1, ((x1 + x2) // 2, y1), ((x1 + x2) // 2, y2)))
+        elif start[1] == end[1]:
+            out.append((layer, width + 2 * grow, (start[0] - grow, start[1]), (end[0] + grow, end[1])))
+        else:
+            out.append((layer, width + 2 * grow, (start[0], start[1] - grow), (end[0], end[1] + grow)))
+    return out
+
+
 def hold(args):
     text = open(args.input).read()
     widths_um, lef_vias = read_lef_layers(args.tech_lef)
@@ -185,7 +215,12 @@ def hold(args):
     rules = def_ndr_widths(text, units)
     head, items, tail = split_sections(text)
     via_rects = via_shapes(text, args.tech_lef)
-    blockages = []
+    clearance = {}
+    for pair in (args.clock_clearance or "").split(","):
+        if pair:
+            layer, value = pair.split("=")
+            clearance[layer] = int(value)
+    clocks = 0
     kept, held = [], []
     for item in items:
         name = item.split(None, 2)[1]
@@ -201,16 +236,13 @@ def hold(args):
         connections = connections.rstrip().rstrip(";").rstrip()
         connections = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", connections)
         lines = [connections]
-        if at >= 0 and args.as_blockages:
-            try:
-                for layer, x1, y1, x2, y2 in net_rects(item, widths, via_layers, via_rects):
-                    blockages.append(f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n")
-            except (DefError, IndexError, ValueError) as error:
-                raise DefError(f"net {name}: {error}")
-        elif at >= 0:
+        if at >= 0:
             try:
                 shapes = special_wiring(item[at:], widths, via_layers,
                                         lambda layer: layer_widths.get(layer, widths[layer]))
+                if clearance and re.search(r"\+ USE CLOCK\b", connections):
+                    shapes = widened(shapes, clearance, via_rects, widths)
+                    clocks += 1
             except (DefError, IndexError, ValueError) as error:
                 raise DefError(f"net {name}: {error}")
             for number, (layer, width, start, end) in enumerate(shapes):
@@ -231,19 +263,34 @@ def hold(args):
     count = int(where.group(1)) + len(held)
     head = (head[:where.start()] + f"SPECIALNETS {count} ;\n" + head[where.end():end + 1] + "".join(held)
             + head[end + 1:])
-    if blockages:
+    keepouts = []
+    if args.keepouts:
+        for line in open(args.keepouts).read().splitlines():
+            fields = line.split("\t")
+            if len(fields) < 5:
+                raise DefError(f"{args.keepouts}: unparsed line {line}")
+            layer = fields[0]
+            x1, y1, x2, y2 = (int(value) for value in fields[1:5])
+            grow = args.keepout_margin
+            layers = [layer]
+            cut = re.fullmatch(r"V(\d+)", layer)
+            if cut:
+                layers += [f"M{cut.group(1)}", f"M{int(cut.group(1)) + 1}"]
+            for name in layers:
+                keepouts.append(f"    - LAYER {name} RECT ( {x1 - grow} {y1 - grow} ) ( {x2 + grow} {y2 + grow} ) ;\n")
+    if keepouts:
         section = re.search(r"^BLOCKAGES (\d+) ;\n", head, re.M)
-        if section:
-            end = head.index("END BLOCKAGES", section.end())
-            head = (head[:section.start()] + f"BLOCKAGES {int(section.group(1)) + len(blockages)} ;\n"
-                    + head[section.end():end] + "".join(blockages) + head[end:])
-        else:
-            where = re.search(r"^SPECIALNETS \d+ ;\n", head, re.M)
-            head = (head[:where.start()] + f"BLOCKAGES {len(blockages)} ;\n" + "".join(blockages)
-                    + "END BLOCKAGES\n" + head[where.start():])
+        if not section:
+            raise DefError("no BLOCKAGES section to add the keep-outs to")
+        end = head.index("END BLOCKAGES", section.end())
+        head = (head[:section.start()] + f"BLOCKAGES {int(section.group(1)) + len(keepouts)} ;\n"
+                + head[section.end():end] + "".join(keepouts) + head[end:])
     out = head + f"NETS {len(kept)} ;\n" + "".join(kept) + tail
     open(args.output, "w").write(out)
-    print(f"held_wires: {len(held)} nets held as special wiring, {len(kept)} left to route")
+    if keepouts:
+        print(f"held_wires: {len(keepouts)} keep-outs where the rule check found the routed nets too near a held wire")
+    print(f"held_wires: {len(held)} nets held as special wiring, {clocks} clock nets of them widened, "
+          f"{len(kept)} left to route")
 
 
 def splice(args):
@@ -376,8 +423,11 @@ def main():
     parser.add_argument("--tech-lef")
     parser.add_argument("--route", nargs="+", required=True, help="name patterns of the nets to route")
     parser.add_argument("--touching", help="splice: where to write the routed shapes that touch held wires")
-    parser.add_argument("--as-blockages", action="store_true",
-                        help="hold: the held wires become routing blockages on their layers, their nets special nets with no wiring")
+    parser.add_argument("--keepouts", metavar="FILE",
+                        help="hold: routing blockages at the boxes of flow/txd/spare_drc.tcl (layer, x1, y1, x2, y2)")
+    parser.add_argument("--keepout-margin", type=int, default=100, help="units added round each keep-out")
+    parser.add_argument("--clock-clearance", metavar="LAYER=UNITS,...",
+                        help="hold: the clock nets' held shapes grow by this much on each side, per layer")
     args = parser.parse_args()
     try:
         if args.action == "hold":

@@ -2,11 +2,14 @@
 # The SDC times each port from the clock arrival at a reference register (at_mean_arrival). With several corners
 # loaded in one session that arrival mixes them, and the fast corner's input hold paths read tens of ps better
 # than in a session of one corner, which is how sign-off reads them. This script loads one corner and one mode,
-# reads a database and its parasitics, and writes every path from an input port and to an output port, setup and
+# reads a layout's DEF and parasitics, and writes every path from an input port and to an output port, setup and
 # hold, one line an endpoint: check, corner, mode, side (input or output), slack (ps), endpoint, startpoint,
 # reference pins.
 #
-# Environment: PORT_DB (.odb), PORT_SPEF, PORT_CORNER (SS, TT or FF), PORT_MODE (func or shift), PORT_OUT (.tsv),
+# It runs in sign-off's timer, as the views' arrival step does (flow/handoff.mk): the layout tool takes a
+# reference register's early arrival for an output's delay where sign-off takes the late one.
+#
+# Environment: PORT_DEF, PORT_SPEF, PORT_CORNER (SS, TT or FF), PORT_MODE (func or shift), PORT_OUT (.tsv),
 # FLOW_VTS as for the flow, and optionally PORT_COUNT (paths a group, default 5000) and PORT_PATHS (pins whose
 # whole paths are written beside PORT_OUT).
 source [file join [file dirname [info script]] config.tcl]
@@ -35,7 +38,7 @@ foreach vt $flow_vts {
 # The bank has a typical view only, used at every corner and derated by the constraints
 read_liberty $macro_lib
 
-read_db $::env(PORT_DB)
+read_def $::env(PORT_DEF)
 set ::clock_tree_built 1
 read_spef $::env(PORT_SPEF)
 read_sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]

@@ -74,16 +74,29 @@ def unreached(args):
                 raise held_wires.DefError(f"no size of {master} in {args.cell_lef}")
             spares.append((name, master, int(x), int(y), int(x) + round(float(size.group(1)) * units),
                            int(y) + round(float(size.group(2)) * units)))
-        points = [line.split("\t")[:2] for line in open(args.touching).read().splitlines() if line]
+        points = [line.split("\t") for line in open(args.touching).read().splitlines() if line]
         if not points:
             raise held_wires.DefError(f"{args.touching} holds no touching shape")
-        for x, y in points:
-            x, y = int(x), int(y)
+        away = []
+        for fields in points:
+            x, y = int(fields[0]), int(fields[1])
             hits = [(name, master) for name, master, x1, y1, x2, y2 in spares if x1 <= x <= x2 and y1 <= y <= y2]
-            if not hits:
-                raise held_wires.DefError(f"no spare cell under the touching shape at ({x}, {y})")
-            names.update(hits)
+            if hits:
+                names.update(hits)
+            else:
+                away.append((fields[4], x, y, fields[2], fields[3]))
         names = sorted(names)
+        # A touching shape away from the spares becomes a keep-out for the next routing, as a rule violation does
+        if away:
+            if not args.keepouts:
+                raise held_wires.DefError(f"touching shapes away from the spares, first at ({away[0][1]}, {away[0][2]}), "
+                                          "and no --keepouts")
+            with open(args.keepouts, "a") as handle:
+                for layer, x, y, net, other in away:
+                    handle.write(f"{layer}\t{x - 50}\t{y - 50}\t{x + 50}\t{y + 50}\t{net},{other}\ttouching\n")
+            print(f"route_room: {len(away)} touching shapes away from the spares kept out")
+        if not names:
+            return
     lef = open(args.cell_lef).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     lines = []
@@ -112,6 +125,7 @@ def main():
     parser.add_argument("--unreached", metavar="LOG")
     parser.add_argument("--touching", metavar="FILE", help="the touching shapes of flow/txd/held_wires.py splice")
     parser.add_argument("--cell-lef", help="the LEF of the spares' masters, with --unreached")
+    parser.add_argument("--keepouts", help="with --touching: where touching shapes away from the spares are kept out")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     if args.unreached or args.touching:

@@ -5,6 +5,7 @@
 #
 # Environment: SPARE_SCRATCH (the scratch DEF), SPARE_ROUTED (the DEF to write), SPARE_REPORTS (a folder), and
 # FLOW_VTS as for the flow.
+set tie_layers M2-M3
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $flow_threads
 set reports $::env(SPARE_REPORTS)
@@ -34,7 +35,9 @@ foreach name $routed {
 }
 puts "spare route: [llength $routed] tie nets to route"
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The ties stay on Metal2 and Metal3: their nets are short, and above Metal3 the router was seen to cross held
+# wires and to set vias too near held ones
+set_routing_layers -signal $tie_layers -clock $clock_layers
 global_route -congestion_report_file [file join $reports congestion_ties.rpt] -verbose
 detailed_route -output_drc [file join $reports drc.rpt] -droute_end_iter 64 -verbose 1
 check_antennas -report_file [file join $reports antenna.rpt]

@@ -1,0 +1,155 @@
+Releases
+========
+
+Each release is signed off by sign-off's ``--release`` run on a new checkout
+with an empty build folder, and by the project's own checks on the same
+build. ``make signoff-all`` builds and signs off every release from one
+checkout. The figures of each release stand below against those of the one
+before, each with the run and commit that gave it.
+
+Release 1.0.1
+-------------
+
+**Release 1.0.1** is the commit that names it here, on the layout of release
+1.0 unchanged. Since 1.0 the Liberty models carry the block's own derates on
+every arc and no clock uncertainty, shift-mode models stand beside the
+functional ones, ``make view-compare`` passes at SS, TT and FF in both modes
+and runs in ``make signoff``, and the scan shift simulation also checks a
+capture under ``ring_rst_n``. Its verdict is sign-off's ``--release`` run
+``release_101_clean``, from a new checkout of commit ``cc330fb`` with an
+empty build folder (``runs/release_1_0_1.rst``): SIGNOFF PASS, 29 checks
+passed, with the figures of the table above, and every own check passed on
+the same build. ``make views`` writes the
+hand-off views to ``build/txd/views/``: ``txd.gds``, ``txd.lef``, ``txd.v``,
+``txd.spef``, the Liberty models ``txd_func_SS.lib``, ``txd_func_TT.lib``,
+``txd_func_FF.lib`` and ``txd_shift_SS.lib``, ``txd_shift_TT.lib``,
+``txd_shift_FF.lib``, and ``txd_func.sdc`` and ``txd_shift.sdc``.
+``doc/integration.rst`` has the integration notes.
+
+Release 1.1
+-----------
+
+**Release 1.1** is release 1.0 with the invalidation ECO
+(``doc/plan.rst``, Release 1.1 ECO), and is signed off. ``make eco-layout``
+rebuilds it from the 1.0 layout, ``make eco-views`` writes its views to
+``build/eco/views/`` under the names of the 1.0 views, and ``make
+eco-signoff`` runs its sign-off (``signoff/txd_eco.toml``) and own checks;
+``make signoff-all`` builds and signs off both releases from one checkout. Its
+layout keeps every released cell in place and at its size. Its verdict is
+sign-off's ``--release`` run ``eco11_release_clean``, from a new checkout of
+commit ``4ad3348`` with an empty build folder (``runs/eco_invalidate.rst``):
+SIGNOFF PASS, 30 checks passed, and every own check of ``make eco-signoff``
+passed on the same build. The placement of the added cells is pictured in
+``runs/eco_invalidate.rst`` (Layout).
+
+Release 1.2
+-----------
+
+**Release 1.2** is release 1.1 with its leakage recovered by swapping cells
+in place for flavours of higher Vt (``doc/plan.rst``, Release 1.2 leakage
+recovery). No cell is added, removed or moved, the netlist, ports, pins,
+clock tree and every metal and via layer are those of 1.1, and only the
+cells' implant layers differ in the GDS. ``make power-layout`` rebuilds it
+from the 1.1 layout, ``make power-views`` writes its views to
+``build/power/views/``, and ``make power-signoff`` runs its sign-off
+(``signoff/txd_power.toml``) and own checks. Its verdict is sign-off's
+``--release`` run ``power12_release_clean`` on commit ``9034f6f``
+(``runs/power_recovery.rst``): SIGNOFF PASS, 30 checks passed, with every
+goal met (none added, removed or moved, ``power_mw`` at most 97.59,
+``leakage_power_mw`` at most 2.2345). One own check is a listed miss: 12 endpoints
+with under 10 ps of hold at FF lose 0.31 to 0.43 ps (``signoff/pending``,
+``power_hold_*_FF``). The 1.0 column is run ``release_101_clean`` of release
+1.0.1 on commit ``cc330fb``, the 1.1 column run ``eco11_release_clean`` on
+``4ad3348``, and the 1.2 column the runs of ``runs/power_recovery.rst``
+(Sign-off of release 1.2):
+
+Figures by release
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (1.0.1)
+     - 1.1
+     - 1.2
+     - Source
+   * - Cells added, removed, resized, moved
+     - \-
+     - 207, 0, 0, 0 (goals: at most 800 added, none moved)
+     - 0, 0, 55,137, 0 (goals: none added, removed or moved)
+     - sign-off ``frozen``, ``goals``
+   * - Cells swapped: SLVT to LVT, SLVT to RVT, LVT to RVT
+     - \-
+     - \-
+     - 6,154, 2,072, 46,911 (3,561 of them registers)
+     - ``build/power/recovery/reports/swaps.tsv``
+   * - Cells by flavour: SLVT, LVT, RVT
+     - 13.8%, 86.2%, 0
+     - 13.8%, 86.2%, 0
+     - 4.7%, 41.1%, 54.2%
+     - ``make vt-share``, ``eco-vt-share``, ``power-vt-share``
+   * - Synthesized cells, registers
+     - 82,322, 21,809
+     - 82,476, 21,817
+     - 82,476, 21,817
+     - sign-off ``design``
+   * - Setup at SS func and shift, hold at FF (ps)
+     - +21.5, +208.0, +0.6
+     - +21.5, +116.8, +0.6
+     - +12.5, +33.6, +0.6
+     - sign-off ``slack``
+   * - Tag loop at SS, sign-off's extraction (ps)
+     - +58.3
+     - +60.6
+     - +49.5
+     - ``make tag-loop``, ``eco-tag-loop``, ``power-tag-loop``
+   * - Bench: hit texels per cycle, fill texels per lane cycle, hit latency
+     - 16, 1.0, 5
+     - 16, 1.0, 5
+     - 16, 1.0, 5
+     - sign-off ``bench``, ``goals``
+   * - Power at TT: total, internal, switching, leakage (mW)
+     - 97.6
+     - 97.59, 63.12, 8.12, 2.349
+     - 97.14, 62.85, 8.06, 2.229
+     - sign-off ``power``
+   * - Power at TT: clock, sequential, combinational, banks (mW)
+     - \-
+     - 7.02, 9.46, 5.10, 76.01
+     - 7.01, 9.37, 4.75, 76.01
+     - sign-off ``power``
+   * - Standard-cell leakage at SS and TT (uW), banks apart
+     - \-
+     - 2,160.7 and 286.8
+     - 1,296.2 and 166.1 (60.0% and 57.9% of 1.1; target 60%)
+     - ``make power-leakage``
+   * - Banks' leakage, every corner (uW, typical view, estimate)
+     - 2,062.4
+     - 2,062.4
+     - 2,062.4
+     - sign-off ``power``
+   * - IR drop
+     - 1.63%
+     - 1.68%
+     - 1.67%
+     - sign-off ``ir``
+   * - Mutants caught, lines, branches
+     - 90%, 99.7%, 98.9%
+     - 90%, 99.7%, 99.4%
+     - 90%, 99.7%, 99.4% (the 1.1 bench)
+     - sign-off ``mutants``, ``coverage``
+   * - Equivalence
+     - the finished netlist equal to the RTL
+     - the final netlist equal to the patched RTL's synthesis, register by
+       register, and that synthesis equal to the patched RTL
+     - as for 1.1, with a planted fault found
+     - sign-off ``equiv``, ``rtl``; ``make equiv``, ``eco-equiv``,
+       ``power-equiv``
+
+Nothing stays open for releases 1.0.1 and 1.1 in ``signoff/pending``, and for
+release 1.2 only the own row ``power_hold_*_FF``. Five mutants
+survive the patched bench, all in logic that the ECO does not change; each is
+worked through to the ports in ``runs/eco_invalidate.rst`` (Surviving
+mutants), and none changes an output there.
+

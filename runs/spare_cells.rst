@@ -1,0 +1,124 @@
+Release 1.3: spare cells and the input hold of 1.1
+==================================================
+
+Release 1.3 is the routed 1.2 layout with 92 groups of spare cells in its
+whitespace and the narrow input hold paths of release 1.1 given back
+(``doc/plan.rst``, Spare cells). ``make spare-layout`` builds it into
+``build/spare/`` from the 1.2 database; ``signoff/txd_spare.toml`` signs it
+off. This record holds the stage's runs in the order they were made, what
+each showed, and the verdict.
+
+Development runs
+----------------
+
+All on the 1.2 final database (DEF ``fac635da52129138...``), with the flow's
+thread count pinned at 8.
+
+``spare_dev``: incremental routing in the flow's own session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first stage placed the groups, connected the ties and ran the router's
+incremental global and detailed routing on the whole database, as the 1.1
+ECO did. The tie nets routed in seconds with no violation, but the router
+also rewired 363 released nets near the spares, nine clock nets among them
+(``clknet_6_5__f_clk``, a trunk, and eight leaves), found by comparing the
+NETS sections of the 1.2 and the new DEF. Sign-off's ``--only slack`` on
+it passed, but ``scripts/hold_compare.py`` against release 1.1 found 55
+endpoints under 10 ps of hold at FF that lost 0.01 to 0.06 ps. The same
+run also showed that a net named like a cell stops sign-off's netlist
+reader: the tie nets are named ``spare_gNN_hi`` and ``spare_gNN_lo`` since.
+
+``spare_dev2``: every released wire held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was split so that the router sees every released net as special
+wiring in a scratch DEF and routes only the 184 tie nets, which are then
+spliced into the layout (``flow/txd/held_wires.py``). The splice leaves all
+93,419 released nets byte for byte as in 1.2. On the way:
+
+- Placed where only fill stood, 21 spare pins had no access point among the
+  held wires. Leaving out sites whose Metal1 a released wire covers, or more
+  than three of whose six Metal2 tracks are taken (``flow/txd/route_room.py``),
+  and a site of clearance from released cells, left 3 to 5; the stage now
+  places those cells again elsewhere, up to six placements.
+- The router's access to a pin did not always see the held wires: 20 spare
+  flops got pin vias on held Metal2 wires, which only the splice's own check
+  and the extraction (47 shorts) found. The scan flop has pins and shapes of
+  its own on five Metal2 tracks, so it now stands only where no released wire
+  takes any of them, up to 24 um from its grid point, and the splice fails
+  on any routed shape that touches a held wire.
+
+The stage then routed at its second placement, and two runs from the same
+database (``spare_dev2`` and the clean build's) wrote the same final DEF
+(``aac44e7f3193b78a...``). Sign-off on it: ``drc`` PASS (973 s, 82 of 408
+windows), ``frozen`` PASS with the cells that take RVT named, ``structure``,
+``equiv``, ``placement``, ``electrical`` and ``slack`` PASS.
+
+``scripts/hold_compare.py`` against release 1.1 still failed: 74 endpoints
+under 10 ps at FF lost up to 0.09 ps, 4 at TT up to 0.02 ps, none at SS;
+the 12 input paths of release 1.2's miss were no longer among them. Timing
+one of them in a session of one corner on sign-off's own extraction showed
+the cause, ``u_store.u_arbiter.u_r2.conflict[12][11]`` at its scan input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read at FF, sign-off's extraction (ps)
+     - 1.2
+     - ``spare_dev2``
+   * - Launch clock
+     - 186.459
+     - 186.453
+   * - Data arrival at SI
+     - 227.352
+     - 227.349
+   * - Capture clock
+     - 214.751
+     - 214.812
+   * - Hold time
+     - 6.343
+     - 6.370
+   * - Slack
+     - 7.185
+     - 7.094
+
+The capture clock came 0.06 ps later and its slower edge asked 0.03 ps more
+hold time: a tie wire beside the register's clock leaf. The other losses
+read the same way. In the scratch DEF every clock wire is therefore held one
+track pitch wider on each side, so that the tie nets keep a free track from
+the clock tree.
+
+Port paths
+~~~~~~~~~~
+
+The flow times inputs and outputs from a reference register near the mean
+clock arrival. With both corners in one session the fast corner's input hold
+paths read tens of ps better than sign-off's; in a session of one corner in
+the layout tool, input hold agreed with sign-off's within 3.3 ps but outputs
+were 22 to 54 ps apart, since that tool takes the reference register's early
+arrival for an output where sign-off takes the late one. In sign-off's timer,
+one corner a session, on the flow's extraction, hold agreed within 1.8 ps
+but setup was up to 27.7 ps apart (``scan_out[9]``): the flow's extraction
+gives the net after ``rebuffer13028`` 10.2 fF, sign-off's 12.9 fF. Extracted
+as sign-off extracts (the rules' first model, the platform's via resistances,
+``flow/txd/port_extract.tcl``), the same net came out at 12.8593 fF, equal to
+sign-off's, and the path's slack equal to sign-off's 36.63 ps. The stage's
+port reads use that extraction since: the 1.1 input hold of
+``u_req.skid_request[1]`` reads 9.50 ps and that of 1.2 9.07 ps, sign-off's
+own figures.
+
+``spare_dev4``: clock wires kept clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the clock wires held one pitch wider and the port reads on sign-off's
+extraction, 55 input hold paths were under 12 ps in release 1.1, needing up
+to 1.43 ps over the start, and 46 cells already on them took RVT. The first
+``--release`` run, on the ``spare_dev2`` layout in the clean build (commit
+``35aa4dc``), was stopped after its ``routing`` check failed: one
+``Lef58CutSpacingTable`` violation on V3 between ``spare_g68_lo`` and
+``u_store.u_crossbar._01783_``, at (76.707, 19.284) um. The router had put
+a tie via too near a held via, and ``spare_dev4`` had the same one. The
+router's own rule check, run round each group's tie nets on the spliced
+layout (``flow/txd/spare_drc.tcl``), finds it in under a second, so the
+stage now turns such a spot into a routing blockage and routes the ties
+again.
