@@ -18,13 +18,118 @@ and runs in ``make signoff``, and the scan shift simulation also checks a
 capture under ``ring_rst_n``. Its verdict is sign-off's ``--release`` run
 ``release_101_clean``, from a new checkout of commit ``cc330fb`` with an
 empty build folder (``runs/release_1_0_1.rst``): SIGNOFF PASS, 29 checks
-passed, with the figures of the table above, and every own check passed on
+passed, with the figures of the table below, and every own check passed on
 the same build. ``make views`` writes the
 hand-off views to ``build/txd/views/``: ``txd.gds``, ``txd.lef``, ``txd.v``,
 ``txd.spef``, the Liberty models ``txd_func_SS.lib``, ``txd_func_TT.lib``,
 ``txd_func_FF.lib`` and ``txd_shift_SS.lib``, ``txd_shift_TT.lib``,
 ``txd_shift_FF.lib``, and ``txd_func.sdc`` and ``txd_shift.sdc``.
 ``doc/integration.rst`` has the integration notes.
+
+It is built by ``make signoff``, which runs every stage to GDS, the views,
+the whole sign-off run and the own checks, into ``build/txd/``.
+
+Targets against the figures of release 1.0.1 on commit ``cc330fb``: the layout of
+run ``closure_f6_bank_slew_guard`` (``runs/runs.csv``; final DEF sha256
+``21778e8e6a755066...``), sign-off's ``--release`` run ``release_101_clean`` on
+it from a new checkout with an empty build folder (``runs/release_1_0_1.rst``),
+its testbench runs, and the project's own checks on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Measured
+     - Source
+   * - Core clock, setup at SS
+     - 870 ps, slack >= 0
+     - +21.5 ps (func SS), +150.2 TT, +208.8 FF; shift +208.0 SS
+     - sign-off ``slack``
+   * - Hold
+     - >= 0
+     - +0.6 ps at FF in func and shift (+11.3 SS, +5.9 TT)
+     - sign-off ``slack``
+   * - Tag loop, one cycle
+     - slack >= 0 at SS
+     - +58.3 ps on sign-off's SS extraction
+     - ``make tag-loop``
+   * - Hit latency
+     - <= 7 cycles
+     - 5 cycles
+     - ``+test=workload``, sign-off ``goals``
+   * - Hit throughput
+     - 16 texels per cycle
+     - 16
+     - ``+test=workload``, sign-off ``goals``
+   * - Fill throughput
+     - 1 texel per lane per cycle
+     - 1.0 at ``LANES`` = 4
+     - ``+test=workload``, sign-off ``goals``
+   * - Size
+     - about 79,000 cells
+     - 82,322 synthesized; 90,142 placed without taps (+9.5%), of them 1,197
+       hold buffers
+     - sign-off ``size``, ``scripts/cell_causes.py``
+   * - Die area
+     - <= 39,995 um2 bounding box
+     - 39,994 um2
+     - sign-off ``goals``
+   * - SLVT share
+     - <= 28% of cells
+     - 13.8%
+     - ``scripts/vt_share.py``
+   * - Starting utilization
+     - 62%
+     - outline sized at 62%, 66.2% of the L core after placement
+     - ``scripts/check_floorplan.tcl``
+   * - Placement regions
+     - sized at 70% of the synthesized cells; <= 75% placed
+     - 72.2 to 72.9% placed
+     - ``scripts/check_floorplan.tcl``
+   * - Signal layers
+     - M1 to M7
+     - M2 to M7 used, nothing above M7
+     - sign-off ``routing``
+   * - Static IR drop
+     - <= 3% per rail, aim <= 2.7%
+     - VDD 1.14% (8.0 mV), VSS 1.63% (11.4 mV), on the banks' typical view
+     - sign-off ``ir``
+   * - Power
+     - reported
+     - 97.6 mW
+     - sign-off ``power``
+   * - Clock-path slew
+     - <= 80 ps at every corner and mode
+     - 71.4 ps at SS
+     - ``scripts/clock_tree.tcl``, sign-off ``electrical``
+   * - DRC
+     - no violation
+     - none, on the deck's sampled windows
+     - sign-off ``drc``
+   * - LVS, equivalence, gate-level simulation, crossings
+     - pass
+     - pass; the equivalence checker (``tools/``) proves the finished netlist equal
+     - sign-off ``lvs``, ``equiv``, ``rtl``, ``gatesim``, ``crossings``;
+       ``make equiv``
+   * - Mutants, coverage
+     - 85% and 70% caught, 90% lines and branches
+     - 90% and 85% caught, lines 99.7%, branches 98.9%
+     - sign-off ``mutants``, ``coverage``
+   * - Scan and reset checks
+     - every chain shifts, no X after reset
+     - 17 chains shifted, 0 wrong bits; four-state reset check PASS
+     - ``scripts/scan_shift.py``, ``make xcheck``
+   * - Hand-off abstract
+     - notch free of shapes
+     - PASS (81 obstruction shapes, 931 pin shapes)
+     - ``make abstract-check``
+
+The flow's timing reads setup up to 12 ps worse and hold up to 1.8 ps better
+than sign-off's at the worst endpoints (``make slack-compare``), and the 2 ps
+hold margin covers that. The floorplan, clock and cell figures of every layout
+run are in ``runs/runs.csv``.
+
 
 Release 1.1
 -----------
@@ -61,7 +166,7 @@ with under 10 ps of hold at FF lose 0.31 to 0.43 ps (``signoff/pending``,
 ``power_hold_*_FF``). The 1.0 column is run ``release_101_clean`` of release
 1.0.1 on commit ``cc330fb``, the 1.1 column run ``eco11_release_clean`` on
 ``4ad3348``, and the 1.2 column the runs of ``runs/power_recovery.rst``
-(Sign-off of release 1.2):
+(Sign-off of release 1.2), in the table of figures by release below.
 
 Figures by release
 ------------------
