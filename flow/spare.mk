@@ -207,7 +207,7 @@ spare-equiv: spare-layout eco-synth
 	  else echo "spare-equiv: the planted fault gave exit $$status, not 1"; exit 1; fi
 
 # LEAKAGE AND HOLD
-# Sign-off's power check of 1.3 at SS and FF in folders of their own. The standard cells' leakage at SS, banks
+# Sign-off's power check of 1.3 at SS and FF, and of 1.2 at TT, in folders of their own. The standard cells' leakage at SS, banks
 # apart, stays within 1,309 uW (release 1.2's 1,296.2 uW plus 1%), and hold at every endpoint, mode and corner
 # is compared with release 1.1's, with no pending row.
 SPARE_LEAKAGE_SS_UW = 1309
@@ -216,12 +216,13 @@ spare-corner-runs: spare-layout
 	@mkdir -p $(SIGNOFF_OUT)
 	( $(call power_corner_run,signoff/txd_spare_corner.toml,power,SS,txd-spare-SS) ) & slow=$$!; \
 	( $(call power_corner_run,signoff/txd_spare_corner.toml,power,FF,txd-spare-FF) ) & fast=$$!; \
-	status=0; for job in $$slow $$fast; do wait $$job || status=1; done; \
-	tail -n 1 $(SIGNOFF_OUT)/txd-spare-SS.log $(SIGNOFF_OUT)/txd-spare-FF.log; test $$status -eq 0
+	( $(call power_corner_run,signoff/txd_power_corner.toml,power,TT,txd-power-TT) ) & typical=$$!; \
+	status=0; for job in $$slow $$fast $$typical; do wait $$job || status=1; done; \
+	tail -n 1 $(SIGNOFF_OUT)/txd-spare-SS.log $(SIGNOFF_OUT)/txd-spare-FF.log $(SIGNOFF_OUT)/txd-power-TT.log; test $$status -eq 0
 
 spare-leakage:
 	$(PYTHON) scripts/leakage_split.py $(SIGNOFF_OUT)/txd-spare/power/instances.tsv \
-	  --baseline $(SIGNOFF_OUT)/txd-power/power/instances.tsv
+	  --baseline $(SIGNOFF_OUT)/txd-power-TT/power/instances.tsv
 	$(PYTHON) scripts/leakage_split.py $(SIGNOFF_OUT)/txd-spare-SS/power/instances.tsv \
 	  --baseline $(SIGNOFF_OUT)/txd-power-SS/power/instances.tsv --max-standard-uw $(SPARE_LEAKAGE_SS_UW)
 

@@ -122,3 +122,15 @@ router's own rule check, run round each group's tie nets on the spliced
 layout (``flow/txd/spare_drc.tcl``), finds it in under a second, so the
 stage now turns such a spot into a routing blockage and routes the ties
 again.
+
+``spare_dev5`` and ``spare_dev6``: the spots kept out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the violation's spot turned into a blockage, the router took
+``spare_g68_lo`` round it on Metal4, and the new route touched another held
+Metal4 wire; kept out in turn, the next route found the next one. The loop
+did not converge, and both runs were stopped. The tie nets are
+short (a group's ties stand within 12 um of its spares), and the spots that
+the splice and the rule check found in these runs lay on V3 and Metal4, so
+the ties are now routed on Metal2 and Metal3 alone
+(``flow/txd/spare_route.tcl``).
