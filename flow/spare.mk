@@ -32,10 +32,12 @@ SPARE_ROUTE = $(SPARE_BUILD)/route
 # and take at most this many of a row's six Metal2 tracks (doc/plan.rst, Spare cells)
 SPARE_M2_BLOCKED = 3
 # The router's pin access decides the last few sites: a spare that it finds no way into, or whose pin via lands
-# on a held wire, is placed again elsewhere. Where the router's rule check then finds a tie net too near a held
-# wire (within SPARE_DRC_MARGIN_UM of a group's tie nets), that spot is kept out and the ties are routed again.
-# At most this many routings in all.
+# on a held wire, is placed again elsewhere. The router's rule check then runs within SPARE_DRC_MARGIN_UM of each
+# group's tie nets: a violation or a touching shape within SPARE_NEAR_UM (two rows) of a spare is laid to that
+# spare's pin access, and the spare is placed again; one further away becomes a routing blockage for the next
+# routing. At most this many routings in all.
 SPARE_ATTEMPTS = 8
+SPARE_NEAR_UM = 0.54
 SPARE_DRC_MARGIN_UM = 1.0
 SPARE_WIRE_MARGIN = 54
 # The Metal2 tracks, by offset in a row of orientation N, that the scan flop's own shapes take
@@ -85,12 +87,19 @@ SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SP
 	  cp $(SPARE_ROUTE)/spare_route.log $(SPARE_ROUTE)/spare_route_$$attempt.log; \
 	  test $$attempt -lt $(SPARE_ATTEMPTS) || { echo "spare: no clean routing after $$attempt attempts"; exit 1; }; \
 	  if [ $$place -eq 0 ]; then \
-	    cp $(SPARE_ROUTE)/drc.tsv $(SPARE_ROUTE)/drc_$$attempt.tsv; cat $(SPARE_ROUTE)/drc.tsv >> $(SPARE_ROUTE)/keepouts.tsv; \
-	  elif [ -s $(SPARE_ROUTE)/touching.tsv ]; then \
+	    cp $(SPARE_ROUTE)/drc.tsv $(SPARE_ROUTE)/drc_$$attempt.tsv; \
+	    awk -F '\t' -v OFS='\t' '{ split($$6, nets, ","); tie = nets[1]; other = nets[2]; \
+	      if (nets[2] ~ /^spare_/) { tie = nets[2]; other = nets[1] } \
+	      print int(($$2 + $$4) / 2), int(($$3 + $$5) / 2), tie, other, $$1 }' \
+	      $(SPARE_ROUTE)/drc.tsv > $(SPARE_ROUTE)/touching.tsv; \
+	    place=1; \
+	  fi; \
+	  if [ $$place -eq 1 ] && [ -s $(SPARE_ROUTE)/touching.tsv ]; then \
 	    cp $(SPARE_ROUTE)/touching.tsv $(SPARE_ROUTE)/touching_$$attempt.tsv; \
 	    lines=$$(wc -l < $(SPARE_BUILD)/start/room.tsv); \
 	    $(PYTHON) flow/txd/route_room.py --touching $(SPARE_ROUTE)/touching.tsv --def $(SPARE_BUILD)/spare/txd.def \
-	      --cell-lef $(POWER_LEF) --output $(SPARE_BUILD)/start/room.tsv --keepouts $(SPARE_ROUTE)/keepouts.tsv || exit 1; \
+	      --cell-lef $(POWER_LEF) --output $(SPARE_BUILD)/start/room.tsv --keepouts $(SPARE_ROUTE)/keepouts.tsv \
+	      --near $(SPARE_NEAR_UM) || exit 1; \
 	    test $$(wc -l < $(SPARE_BUILD)/start/room.tsv) -gt $$lines || place=0; \
 	  else \
 	    $(PYTHON) flow/txd/route_room.py --unreached $(SPARE_ROUTE)/spare_route.log --def $(SPARE_BUILD)/spare/txd.def \

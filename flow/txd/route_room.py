@@ -77,12 +77,18 @@ def unreached(args):
         points = [line.split("\t") for line in open(args.touching).read().splitlines() if line]
         if not points:
             raise held_wires.DefError(f"{args.touching} holds no touching shape")
+        # A shape on a spare, or within --near of one, is laid to the nearest spare's pin access: that spare is
+        # placed again
         away = []
         for fields in points:
             x, y = int(fields[0]), int(fields[1])
-            hits = [(name, master) for name, master, x1, y1, x2, y2 in spares if x1 <= x <= x2 and y1 <= y <= y2]
-            if hits:
-                names.update(hits)
+            nearest = None
+            for name, master, x1, y1, x2, y2 in spares:
+                distance = max(x1 - x, 0, x - x2) + max(y1 - y, 0, y - y2)
+                if distance <= args.near * units and (nearest is None or distance < nearest[0]):
+                    nearest = (distance, name, master)
+            if nearest:
+                names.add(nearest[1:])
             else:
                 away.append((fields[4], x, y, fields[2], fields[3]))
         names = sorted(names)
@@ -126,6 +132,8 @@ def main():
     parser.add_argument("--touching", metavar="FILE", help="the touching shapes of flow/txd/held_wires.py splice")
     parser.add_argument("--cell-lef", help="the LEF of the spares' masters, with --unreached")
     parser.add_argument("--keepouts", help="with --touching: where touching shapes away from the spares are kept out")
+    parser.add_argument("--near", type=float, default=0.0,
+                        help="with --touching: um from a spare's outline within which a shape is laid to that spare")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     if args.unreached or args.touching:

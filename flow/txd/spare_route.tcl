@@ -35,10 +35,12 @@ foreach name $routed {
 }
 puts "spare route: [llength $routed] tie nets to route"
 
-# The ties stay on Metal2 and Metal3: their nets are short, and above Metal3 the router was seen to cross held
-# wires and to set vias too near held ones
+# The ties stay on Metal2 and Metal3, in global and in detailed routing: their nets are short, and above Metal3
+# the router was seen to cross held wires and to set vias too near held ones
+lassign [split $tie_layers -] tie_bottom tie_top
 set_routing_layers -signal $tie_layers -clock $clock_layers
 global_route -congestion_report_file [file join $reports congestion_ties.rpt] -verbose
-detailed_route -output_drc [file join $reports drc.rpt] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc [file join $reports drc.rpt] -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer $tie_bottom -top_routing_layer $tie_top
 check_antennas -report_file [file join $reports antenna.rpt]
 write_def $::env(SPARE_ROUTED)
