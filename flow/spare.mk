@@ -43,8 +43,11 @@ SPARE_WIRE_MARGIN = 54
 # The Metal2 tracks, by offset in a row of orientation N, that the scan flop's own shapes take
 SPARE_FLOP_TRACKS = 45,81,117,153,189
 SPARE_TIE_NETS = 'spare_*'
-# The tie nets keep one track pitch clear of every clock wire, so that they add no coupling to the clock tree
-SPARE_CLOCK_CLEARANCE = M1=36,M2=36,M3=36,M4=48,M5=48,M6=64,M7=64
+# The tie nets and the spares keep clear of every clock wire by the reach of sign-off's coupling: the platform's
+# extraction rules couple two wires up to a spacing of 0.108 um on Metal1, 0.18 um on Metal2 and 0.144 um on
+# Metal3, so a clock wire counts that much less the minimum spacing (18 nm) wider on those layers. Above Metal3,
+# where no tie wire runs, one track pitch.
+SPARE_CLOCK_CLEARANCE = M1=90,M2=162,M3=126,M4=48,M5=48,M6=64,M7=64
 SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SPARE_BUILD)/routed && \
 	mkdir -p $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE)/reports $(SPARE_BUILD)/routed && \
 	cp $(POWER_LAYOUT)/final.odb $(SPARE_BUILD)/start/txd.odb && cp $(POWER_LAYOUT)/final.spef $(SPARE_BUILD)/start/txd.spef && \
@@ -57,9 +60,11 @@ SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SP
 	  wait $$before; before=$$?; wait $$start; test $$before -eq 0 -a $$? -eq 0 || exit 1; \
 	done && \
 	$(PYTHON) flow/txd/route_room.py --def $(POWER_LAYOUT)/final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --m2-blocked $(SPARE_M2_BLOCKED) --margin $(SPARE_WIRE_MARGIN) --output $(SPARE_BUILD)/start/room.tsv && \
+	  --m2-blocked $(SPARE_M2_BLOCKED) --margin $(SPARE_WIRE_MARGIN) --clock-clearance $(SPARE_CLOCK_CLEARANCE) \
+	  --output $(SPARE_BUILD)/start/room.tsv && \
 	$(PYTHON) flow/txd/route_room.py --def $(POWER_LAYOUT)/final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --mask-n $(SPARE_FLOP_TRACKS) --margin $(SPARE_WIRE_MARGIN) --output $(SPARE_BUILD)/start/room_strict.tsv && \
+	  --mask-n $(SPARE_FLOP_TRACKS) --margin $(SPARE_WIRE_MARGIN) --clock-clearance $(SPARE_CLOCK_CLEARANCE) \
+	  --output $(SPARE_BUILD)/start/room_strict.tsv && \
 	rm -f $(SPARE_ROUTE)/keepouts.tsv && touch $(SPARE_ROUTE)/keepouts.tsv && place=1 && \
 	for attempt in $$(seq 1 $(SPARE_ATTEMPTS)); do \
 	  if [ $$place -eq 1 ]; then \

@@ -134,3 +134,35 @@ short (a group's ties stand within 12 um of its spares), and the spots that
 the splice and the rule check found in these runs lay on V3 and Metal4, so
 the ties are now routed on Metal2 and Metal3 alone
 (``flow/txd/spare_route.tcl``).
+
+``spare_dev8``: Metal2 and Metal3 in detailed routing too
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean build of commit ``7730408`` repeated the loop: global routing kept
+to Metal2 and Metal3, but the router's report gave Metal7 as its top layer,
+and detailed routing still took ``spare_g68_lo`` over Metal4 and Metal5 to
+the pin of ``spare_g68_buf`` and touched held Metal4 wires there. That run
+was stopped at its fourth routing. With detailed routing held to Metal2 and
+Metal3 as well (``-bottom_routing_layer`` and ``-top_routing_layer``), the
+same net touched a held Metal3 wire and then came too near held Metal2
+wires (end-of-line spacing), each time within 0.35 um of the buffer's
+outline: the buffer's input could not be reached cleanly where it stood,
+and keeping the spots out only moved the next one. That run was stopped at
+its fifth routing.
+
+``spare_dev9``: a spot near a spare places the spare again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A touching shape or rule violation within two rows (0.54 um) of a spare is
+now laid to the nearest spare's pin access, and that spare is placed again;
+only a spot further away becomes a blockage. In its first routing six
+spares had no access point (``spare_g06_oai``, ``spare_g11_aoi``,
+``spare_g12_aoi``, ``spare_g25_aoi``, ``spare_g57_oai``, ``spare_g69_aoi``),
+in its second ``spare_g68_lo`` touched a held Metal3 wire beside
+``spare_g68_buf``, and the third routed every tie net with no touching
+shape and no rule violation round any of the 92 groups. Then 55 input hold
+paths under 12 ps in release 1.1 needed up to 1.43 ps, and the 46 cells of
+the ``[frozen]`` list took RVT, with no path short of its need; two cells
+on ``u_fe.u_fetch_queue.fetch_valid`` kept their flavour for setup. The
+flow's own timing: setup 11.44 ps at SS (12.01 before), hold 2.10 ps (2.10
+before), tag loop 45.07 ps (45.07 before). Final DEF ``a0925df01c41091d...``.

@@ -6,7 +6,8 @@ where a released wire or via covers Metal1 inside the row, since the cells' pins
 more than --m2-blocked of the row's Metal2 tracks are taken, since a pin then has too few tracks left to be reached
 from. Each wire counts --margin units wider on both sides, for the spacing of a new via to it. With --mask-n, for a
 cell with Metal2 shapes of its own (the scan flop), a range is closed where a released wire takes any of the
-tracks at those offsets in the row (mirrored in a row of orientation FS). Writes one line for each closed range: row bottom y, left x, right x (database units), merged.
+tracks at those offsets in the row (mirrored in a row of orientation FS). With --clock-clearance, clock wires count
+wider still on every side. Writes one line for each closed range: row bottom y, left x, right x (database units), merged.
 """
 import argparse
 import bisect
@@ -132,6 +133,9 @@ def main():
     parser.add_argument("--touching", metavar="FILE", help="the touching shapes of flow/txd/held_wires.py splice")
     parser.add_argument("--cell-lef", help="the LEF of the spares' masters, with --unreached")
     parser.add_argument("--keepouts", help="with --touching: where touching shapes away from the spares are kept out")
+    parser.add_argument("--clock-clearance", metavar="LAYER=UNITS,...",
+                        help="clock wires count this much wider on every side, by layer, so that a new cell keeps clear "
+                             "of the clock tree")
     parser.add_argument("--near", type=float, default=0.0,
                         help="with --touching: um from a spare's outline within which a shape is laid to that spare")
     parser.add_argument("--output", required=True)
@@ -173,9 +177,18 @@ def main():
         def row_of(y):
             return (y - bottom) // height
 
-        def add(layer, x1, y1, x2, y2):
+        clearance = {}
+        for pair in (args.clock_clearance or "").split(","):
+            if pair:
+                layer, value = pair.split("=")
+                clearance[layer] = int(value)
+
+        def add(layer, x1, y1, x2, y2, clock=False):
             x1 -= args.margin
             x2 += args.margin
+            if clock:
+                grow = clearance.get(layer, 0)
+                x1, y1, x2, y2 = x1 - grow, y1 - grow, x2 + grow, y2 + grow
             if layer == "M1":
                 for index in range(row_of(y1), row_of(y2 - 1) + 1):
                     metal1[index].append((x1, x2))
@@ -188,6 +201,7 @@ def main():
             if at < 0:
                 continue
             name = item.split(None, 2)[1]
+            clock = bool(re.search(r"\+ USE CLOCK\b", item[:at]))
             try:
                 shapes = held_wires.special_wiring(item[at:], widths, layers_of_via, lambda layer: widths[layer])
             except (held_wires.DefError, IndexError, ValueError) as error:
@@ -198,13 +212,13 @@ def main():
                         raise held_wires.DefError(f"net {name}: no shapes for via {end}")
                     for via_layer, boxes in rects_of_via[end].items():
                         for x1, y1, x2, y2 in boxes:
-                            add(via_layer, start[0] + x1, start[1] + y1, start[0] + x2, start[1] + y2)
+                            add(via_layer, start[0] + x1, start[1] + y1, start[0] + x2, start[1] + y2, clock)
                     continue
                 half = width // 2
                 if start[1] == end[1]:
-                    add(layer, start[0], start[1] - half, end[0], start[1] + half)
+                    add(layer, start[0], start[1] - half, end[0], start[1] + half, clock)
                 else:
-                    add(layer, start[0] - half, start[1], start[0] + half, end[1])
+                    add(layer, start[0] - half, start[1], start[0] + half, end[1], clock)
         closed = collections.defaultdict(list)
         for index, intervals in metal1.items():
             closed[index] += intervals
