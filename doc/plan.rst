@@ -876,18 +876,24 @@ only where its pins can be reached among the held wires
 - for the flop, none of the five Metal2 tracks that its own pins and shapes
   take. The flop looks up to 24 um from its grid point for such a site.
 
-In the scratch DEF every clock wire is held one track pitch wider on each
-side, so that the tie nets keep a free track from the clock tree: a tie
-wire beside a clock leaf added up to 0.06 ps to its insertion in sign-off's
-extraction and cost up to 0.09 ps of hold on narrow paths (run
-``spare_dev2`` in ``runs/spare_cells.rst``). The router's own pin access
+The spares and their tie wires keep clear of the clock tree by the reach of
+sign-off's coupling. The platform's extraction rules couple two wires at
+spacings below 0.108 um on Metal1, 0.18 um on Metal2 and 0.144 um on Metal3;
+a tie wire at two track pitches from a clock leaf still coupled 0.034 fF
+onto it and cost a narrow hold path behind that leaf 0.017 ps (run
+``spare_dev9`` in ``runs/spare_cells.rst``). So every clock wire counts that
+reach, less the minimum spacing, wider on each side on those layers: in the
+scratch DEF, where the ties may not come nearer, and in the room check,
+where no spare may stand. The ties themselves stay on Metal2 and Metal3,
+in global and in detailed routing. The router's own pin access
 decides the rest. A spare that it finds no way
 into, or whose pin via lands on a held wire, is placed again elsewhere. The
 router does not see every spacing to a held via either, so the stage runs
 the router's rule check round each group's tie nets on the spliced layout
-(``flow/txd/spare_drc.tcl``); a spot where a tie net comes too near a held
-wire becomes a routing blockage, and the ties are routed again. At most
-eight routings in all.
+(``flow/txd/spare_drc.tcl``). A spot where a tie net touches or comes too
+near a held wire within two rows of a spare is laid to that spare's pin
+access, and the spare is placed again; a spot further away becomes a routing
+blockage. The ties are then routed again, at most eight routings in all.
 
 Each input is tied to its group's tie: the TIELO takes the flop's D, SI, SE
 and CLK, the buffer, both inverters, the NOR2 and the OAI21 (12 inputs), the

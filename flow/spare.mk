@@ -44,7 +44,7 @@ SPARE_WIRE_MARGIN = 54
 SPARE_FLOP_TRACKS = 45,81,117,153,189
 SPARE_TIE_NETS = 'spare_*'
 # The tie nets and the spares keep clear of every clock wire by the reach of sign-off's coupling: the platform's
-# extraction rules couple two wires up to a spacing of 0.108 um on Metal1, 0.18 um on Metal2 and 0.144 um on
+# extraction rules couple two wires at spacings below 0.108 um on Metal1, 0.18 um on Metal2 and 0.144 um on
 # Metal3, so a clock wire counts that much less the minimum spacing (18 nm) wider on those layers. Above Metal3,
 # where no tie wire runs, one track pitch.
 SPARE_CLOCK_CLEARANCE = M1=90,M2=162,M3=126,M4=48,M5=48,M6=64,M7=64
@@ -116,13 +116,17 @@ SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SP
 	FLOW_VTS="$(SPARE_VTS)" TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_finish.tcl && \
 	$(call gds_merge,$(SPARE_LAYOUT),$(POWER_LEF),$(POWER_GDS))
 
+# The stage's settings count among its inputs, with its files
+SPARE_STAGE_SETTINGS = vts=$(SPARE_VTS) m2=$(SPARE_M2_BLOCKED) attempts=$(SPARE_ATTEMPTS) drc=$(SPARE_DRC_MARGIN_UM) \
+  near=$(SPARE_NEAR_UM) margin=$(SPARE_WIRE_MARGIN) flop=$(SPARE_FLOP_TRACKS) ties=$(SPARE_TIE_NETS) \
+  clock=$(SPARE_CLOCK_CLEARANCE)
 SPARE_STAGE_FILES = flow/txd/spare_cells.tcl flow/txd/spare_drc.tcl flow/txd/held_wires.py flow/txd/route_room.py flow/txd/spare_route.tcl flow/txd/def_to_db.tcl \
   flow/txd/spare_finish.tcl flow/txd/port_timing.tcl flow/txd/port_extract.tcl
 
 .PHONY: spare-layout
 spare-layout: power-layout
 	$(call stage_in,$(SPARE_BUILD),stage,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(SPARE_STAGE_FILES) \
-	  $(ECO_LAYOUT)/final.def $(POWER_LAYOUT)/final.def,$(PNR_TOOL_VERSION),$(SPARE_STAGE_RUN))
+	  $(ECO_LAYOUT)/final.def $(POWER_LAYOUT)/final.def,$(PNR_TOOL_VERSION) $(SPARE_STAGE_SETTINGS),$(SPARE_STAGE_RUN))
 	@cp $(SPARE_BUILD)/stage/stamp $(SPARE_LAYOUT)/stamp
 	@cat $(SPARE_BUILD)/finish/reports/summary.txt
 	@grep -h '^\(spare\|held_wires\)' $(SPARE_BUILD)/stage/stage.log
