@@ -874,7 +874,8 @@ only where its pins can be reached among the held wires
   wider on both sides for the spacing of a new via;
 - at most three of the six Metal2 tracks of its row taken over it;
 - for the flop, none of the five Metal2 tracks that its own pins and shapes
-  take. The flop looks up to 24 um from its grid point for such a site.
+  take. The flop is placed after the group's gates and ties, and looks
+  up to 30 um from their centre for such a site.
 
 The spares and their tie wires keep clear of the clock tree by the reach of
 sign-off's coupling. The platform's extraction rules couple two wires at

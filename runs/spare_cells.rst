@@ -166,3 +166,46 @@ the ``[frozen]`` list took RVT, with no path short of its need; two cells
 on ``u_fe.u_fetch_queue.fetch_valid`` kept their flavour for setup. The
 flow's own timing: setup 11.44 ps at SS (12.01 before), hold 2.10 ps (2.10
 before), tag loop 45.07 ps (45.07 before). Final DEF ``a0925df01c41091d...``.
+
+Sign-off's ``--only slack,frozen`` and ``--only drc`` on ``spare_dev9``
+(``-D layout=``, folders of their own) passed: setup +12.46 ps at SS, hold
++0.64 ps at FF, ``frozen`` 8 of 8 items with the 46 names, ``drc`` 3 of 3
+items (82 of 408 windows, 1,107 s). The input hold paths came back:
+``u_req.skid_request[1]`` 9.50 ps in 1.1, 14.57 ps here, and
+``u_fe.u_fetch_queue.fetch_valid`` 6.53 and 10.13 ps. But
+``scripts/hold_compare.py`` against 1.1 failed on endpoints that the swaps
+do not touch: 39 endpoints under 10 ps at FF in each mode lost 0.01 to
+0.03 ps, 4 at TT, none at SS. Against 1.2 (its own ``--only slack`` run)
+the same endpoints lost the same, so the loss is the spares'.
+
+One of them, ``g_group[0].u_buffer.next_block[379]`` at its D pin, timed in
+a session of one corner on sign-off's own FF extraction of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At FF, func (ps, fF)
+     - 1.2
+     - ``spare_dev9``
+   * - Load of ``clknet_leaf_15_g_group_0__u_buffer__1584_``
+     - 12.8310
+     - 12.8591
+   * - Capture clock at the register
+     - 223.0034
+     - 223.0152
+   * - Hold time
+     - 5.5411
+     - 5.5458
+   * - Slack, this reading
+     - 12.9002
+     - 12.8832
+
+The leaf's extracted net carries 0.034 fF of coupling to
+``spare_g25_lo``, whose Metal3 wire runs 72 nm (two pitches) beside the
+leaf's for about 1 um: the one-pitch clearance left a free track between
+them, but the platform's extraction rules couple Metal3 wires up to a
+spacing of 0.108 um and give nothing only from 0.144 um. Over the layout,
+183 clock nets coupled 1.45 fF to tie nets and 0.12 fF to the spares'
+own pins (at most 0.012 fF on one net). The clearance is since the rules'
+reach on Metal1 to Metal3, for the tie wires and for the sites of the
+spares (``doc/plan.rst``, Spare cells).

@@ -36,10 +36,11 @@ set spare_kinds {
 }
 set tie_kinds {hi TIEHIx1 H lo TIELOx1 L}
 set tie_fanout 12
-# How far from its grid point a gate of a group may stand, and the flop, which looks further for a site with no
-# released Metal2 wire over it, um
+# How far from its grid point a gate or tie of a group may stand, and how far the flop, which looks further for a
+# site with no released or clock Metal2 wire over it, from the centre of its group's gates and ties (the plan's
+# flop spread), um
 set search_reach 12.0
-set flop_reach 24.0
+set flop_reach 30.0
 
 proc master_of {base} {
   set master [$::db findMaster ${base}_ASAP7_75t_$::spare_flavour]
@@ -391,23 +392,39 @@ proc create_cell {name master index x} {
 foreach target $targets {
   lassign $target area tx ty
   set prefix [format "spare_g%02d" $group]
+  # The gates and ties first, round the grid point; the flop last, round the centre of those, as far off as the
+  # plan's flop spread
   set members {}
   foreach {kind base pins} $spare_kinds {
-    lappend members $kind $base
+    if {$kind ne "flop"} {
+      lappend members $kind $base
+    }
   }
   foreach {tie base pin} $tie_kinds {
     lappend members tie_$tie $base
   }
+  lappend members flop [dict get $spare_kinds flop]
   set cells {}
+  set sum_x 0
+  set sum_y 0
   foreach {kind base} $members {
     set master [master_of $base]
     if {$kind eq "flop"} {
-      set spot [place_near $tx $ty [$master getWidth] strict $far_reach]
+      set count [expr {[llength $members] / 2 - 1}]
+      set cx [expr {round($sum_x / double($count))}]
+      set cy [expr {round($sum_y / double($count))}]
+      set spot [place_near $cx $cy [$master getWidth] strict $far_reach]
     } else {
       set spot [place_near $tx $ty [$master getWidth]]
     }
     if {$spot eq ""} {
-      error "spare: no room for $prefix $kind within [expr {$kind eq "flop" ? $flop_reach : $search_reach}] um of its grid point"
+      error "spare: no room for $prefix $kind within [expr {$kind eq "flop" ? "$flop_reach um of its group's centre" : "$search_reach um of its grid point"}]"
+    }
+    if {$kind ne "flop"} {
+      lassign $spot index x
+      set sum_x [expr {$sum_x + $x + [$master getWidth] / 2.0}]
+      lassign $row_at($index) row_y row_left row_right row_top
+      set sum_y [expr {$sum_y + ($row_y + $row_top) / 2.0}]
     }
     lassign $spot index x
     set inst [create_cell ${prefix}_$kind $master $index $x]
