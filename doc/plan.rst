@@ -875,7 +875,9 @@ only where its pins can be reached among the held wires
 - at most three of the six Metal2 tracks of its row taken over it;
 - for the flop, none of the five Metal2 tracks that its own pins and shapes
   take. The flop is placed after the group's gates and ties, and looks
-  up to 30 um from their centre for such a site.
+  up to 32 um from their centre for such a site: with the clock clearance
+  below, group 08, among the request unit's registers, has no such site
+  nearer than 31.7 um.
 
 The spares and their tie wires keep clear of the clock tree by the reach of
 sign-off's coupling. The platform's extraction rules couple two wires at

@@ -40,7 +40,7 @@ set tie_fanout 12
 # site with no released or clock Metal2 wire over it, from the centre of its group's gates and ties (the plan's
 # flop spread), um
 set search_reach 12.0
-set flop_reach 30.0
+set flop_reach 32.0
 
 proc master_of {base} {
   set master [$::db findMaster ${base}_ASAP7_75t_$::spare_flavour]
@@ -403,7 +403,11 @@ foreach target $targets {
   foreach {tie base pin} $tie_kinds {
     lappend members tie_$tie $base
   }
-  lappend members flop [dict get $spare_kinds flop]
+  foreach {kind base pins} $spare_kinds {
+    if {$kind eq "flop"} {
+      lappend members $kind $base
+    }
+  }
   set cells {}
   set sum_x 0
   set sum_y 0
