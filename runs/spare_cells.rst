@@ -209,3 +209,20 @@ spacing of 0.108 um and give nothing only from 0.144 um. Over the layout,
 own pins (at most 0.012 fF on one net). The clearance is since the rules'
 reach on Metal1 to Metal3, for the tie wires and for the sites of the
 spares (``doc/plan.rst``, Spare cells).
+
+The stage at the rules' reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With clock wires counted 90, 162 and 126 nm wider on Metal1 to Metal3, in
+the scratch DEF and in the room check, the first placement on the clean
+build (commit ``db286bf``) found no site for the flop of group 08, which
+stands among the request unit's registers, within 24 um of its grid point.
+Placed after its group's gates and ties, round their centre, that flop needs
+31.69 um and every other flop under 30 um (a trial placement with a wide
+limit, held to ``scripts/spare_check.py``); the flop's limit is 32 um since.
+On that trial placement the tie nets' first routing left three spares
+without an access point (``spare_g49_nand``, ``spare_g69_aoi``,
+``spare_g90_aoi``); placed again, the second routing had ``spare_g68_lo``
+touching a held Metal3 wire beside ``spare_g68_buf`` and 7 rule violations
+round three groups, which the stage's loop meets by placing those spares
+again or keeping the spots out.
