@@ -123,13 +123,34 @@ SPARE_STAGE_SETTINGS = vts=$(SPARE_VTS) m2=$(SPARE_M2_BLOCKED) attempts=$(SPARE_
 SPARE_STAGE_FILES = flow/txd/spare_cells.tcl flow/txd/spare_drc.tcl flow/txd/held_wires.py flow/txd/route_room.py flow/txd/spare_route.tcl flow/txd/def_to_db.tcl \
   flow/txd/spare_finish.tcl flow/txd/port_timing.tcl flow/txd/port_extract.tcl
 
-.PHONY: spare-layout
+.PHONY: spare-layout spare-hold-targets spare-hold-trial
 spare-layout: power-layout
 	$(call stage_in,$(SPARE_BUILD),stage,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(SPARE_STAGE_FILES) \
 	  $(ECO_LAYOUT)/final.def $(POWER_LAYOUT)/final.def,$(PNR_TOOL_VERSION) $(SPARE_STAGE_SETTINGS),$(SPARE_STAGE_RUN))
 	@cp $(SPARE_BUILD)/stage/stamp $(SPARE_LAYOUT)/stamp
 	@cat $(SPARE_BUILD)/finish/reports/summary.txt
 	@grep -h '^\(spare\|held_wires\)' $(SPARE_BUILD)/stage/stage.log
+
+# HOLD ECO TRIAL, NOT PART OF THE RELEASE
+# The endpoints that sign-off's hold comparison of the layout against release 1.1 lists
+# (flow/txd/spare_hold_targets.tsv, written by make spare-hold-targets) are given their hold back by Vt swaps
+# on the routed database (flow/txd/spare_hold.tcl), into hold_trial/. It fails where an endpoint's path has no
+# cell that may take a higher Vt (runs/spare_cells.rst, Hold against release 1.1).
+SPARE_HOLD_TARGETS = flow/txd/spare_hold_targets.tsv
+spare-hold-targets:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(SPARE_CONFIG) --only slack -j 4 --out $(SIGNOFF_OUT)/txd-spare-slack \
+	  > $(SIGNOFF_OUT)/txd-spare-slack.log 2>&1 || { tail -5 $(SIGNOFF_OUT)/txd-spare-slack.log; exit 1; }
+	$(PYTHON) scripts/hold_targets.py --before $(SIGNOFF_OUT)/txd-eco-timing/timing \
+	  --after $(SIGNOFF_OUT)/txd-spare-slack/timing --output $(SPARE_HOLD_TARGETS) \
+	  --label "sign-off's --only slack of release 1.1 and of release 1.3 (final DEF sha256 $$(sha256sum $(SPARE_LAYOUT)/final.def | cut -c1-16)...)"
+
+spare-hold-trial: spare-layout
+	rm -rf $(SPARE_BUILD)/hold_in $(SPARE_BUILD)/hold $(SPARE_BUILD)/hold_trial && mkdir -p $(SPARE_BUILD)/hold_in
+	cp $(SPARE_LAYOUT)/final.odb $(SPARE_BUILD)/hold_in/txd.odb
+	SPARE_HOLD_TARGETS=$(abspath $(SPARE_HOLD_TARGETS)) SPARE_HOLD_OUT=hold_trial FLOW_VTS="$(SPARE_VTS)" \
+	  TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_hold.tcl > $(SPARE_BUILD)/hold_trial.log 2>&1; \
+	  status=$$?; grep '^spare hold' $(SPARE_BUILD)/hold_trial.log; test $$status -eq 0
 
 # CHECKS OF THE SPARE LAYOUT
 # The release's own targets, pointed at the stage's folders

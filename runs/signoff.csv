@@ -47,3 +47,19 @@ txd-power,setup_slack_ns,0.012544
 txd-power,synth_cells,82476
 txd-power,timed_endpoints,111278
 txd-power,wire_length_um,871903
+txd-spare,bench_fill_texels_per_lane_cycle,1
+txd-spare,bench_hit_latency_cycles,5
+txd-spare,bench_hit_texels_per_cycle,16
+txd-spare,cell_area_um2,15485.3
+txd-spare,core_area_um2,39122.5
+txd-spare,die_area_um2,39994.5
+txd-spare,excepted_endpoints,25568
+txd-spare,exceptions,21
+txd-spare,hold_slack_ns,0.000638
+txd-spare,max_delays_ns,0.87
+txd-spare,period_ns,0.87
+txd-spare,power_mw,97.1397
+txd-spare,setup_slack_ns,0.012498
+txd-spare,synth_cells,82476
+txd-spare,timed_endpoints,111278
+txd-spare,wire_length_um,873619
