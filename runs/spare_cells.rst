@@ -226,3 +226,35 @@ without an access point (``spare_g49_nand``, ``spare_g69_aoi``,
 touching a held Metal3 wire beside ``spare_g68_buf`` and 7 rule violations
 round three groups, which the stage's loop meets by placing those spares
 again or keeping the spots out.
+
+The release layout
+------------------
+
+The clean build of commit ``6ee7a41``, whose build folder began empty at
+the start of this session (1.0, 1.1 and 1.2 rebuilt there first, final DEFs
+``21778e8e...``, ``d0a34489...`` and ``fac635da...`` again), ran the stage
+with the thread count pinned at 8:
+
+1. First routing: ``spare_g49_nand``, ``spare_g69_aoi`` and
+   ``spare_g90_aoi`` had no access point and were placed again.
+2. Second: ``spare_g68_lo`` touched a held Metal3 wire within two rows of
+   ``spare_g68_buf``, which was placed again.
+3. Third: no touching shape; the rule check found 6 violations on tie nets
+   (a short of ``spare_g56_hi`` to ``VDD`` on Metal3, end-of-line spacing of
+   ``spare_g68_lo`` on Metal3, a short of ``spare_g82_hi`` to a register's
+   Metal2 shapes), each within two rows of a spare: ``spare_g56_nand``,
+   ``spare_g68_tie_lo`` and ``spare_g82_tie_hi`` were placed again.
+4. Fourth: every tie net routed, no touching shape, no rule violation round
+   any group.
+
+The hold step then gave the 55 input hold paths under 12 ps in release 1.1
+up to 1.43 ps by 46 swaps to RVT, the same 46 cells as in ``spare_dev9``.
+The flow's own timing: setup 11.45 ps at SS (12.01 before), hold 2.10 ps
+(2.10), tag loop 44.93 ps (45.07). Final DEF ``0a43eefd29cd3277...``.
+The tie wires keep the rules' reach from every clock wire
+(``scripts/tie_clearance.py`` on the final DEFs): beside a clock wire on
+the same layer the nearest tie wire stands 180 nm off on Metal2 and 162 nm
+on Metal3, where in ``spare_dev9`` they came as near as 54 nm on both. There
+remain 1,082 places where a tie wire crosses a clock wire on the next layer
+(415 on Metal2 under Metal3, 131 on Metal3 over Metal2, 536 on Metal3 under
+Metal4), which the clearance does not forbid.
