@@ -168,6 +168,42 @@ with under 10 ps of hold at FF lose 0.31 to 0.43 ps (``signoff/pending``,
 ``4ad3348``, and the 1.2 column the runs of ``runs/power_recovery.rst``
 (Sign-off of release 1.2), in the table of figures by release below.
 
+Release 1.3
+-----------
+
+**Release 1.3** is release 1.2 with 92 groups of spare cells in its
+whitespace, for later fixes by metal alone, and with the narrow input hold
+of release 1.1 given back (``doc/plan.rst``, Spare cells). Each group holds
+two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an AO22 as a 2:1 mux, a
+BUFx4 and a scan flop, all RVT, with a TIEHI and a TIELO of its own: 828
+spares and 184 ties, and every standard cell lies within 17.3 um of a group
+(the plan's limit is 24 um). No released cell moves, no released wire
+changes: the tie nets are routed among the released wires held as they are,
+fill is taken out under the spares and put back round them, and 46 cells
+already on the narrow input hold paths take RVT. ``make spare-layout``
+builds it from the 1.2 database into ``build/spare/`` (two runs wrote the
+same final DEF, ``0a43eefd29cd3277...``), ``make spare-views`` writes its
+views to ``build/spare/views/``, and ``make spare-signoff`` runs its
+sign-off (``signoff/txd_spare.toml``) and own checks, ``make spare-check``
+(the spare plan, seen to fail on a spare with an open input) and ``make
+spare-picture`` among them. ``doc/integration.rst`` (Release 1.3) has the
+spares, the views, the leakage and how a metal-only change is made.
+
+.. image:: images/txd_spares.png
+   :alt: The 92 spare groups, each boxed in red over the placed cells, on a
+         grid over the arm of the L above the bank row and the strip along
+         the south edge
+
+Its verdict is sign-off's ``--release`` run ``spare13_release_clean`` on a
+checkout of commit ``3e07516`` whose build folder began empty
+(``runs/spare_cells.rst``, The release run). The 12 input endpoints of
+release 1.2's miss stand 2.7 to 7.2 ps above their 1.1 hold at FF. One own
+check is a listed miss: 12 other endpoints under 10 ps of hold at FF lose
+0.010 to 0.025 ps against release 1.1 (``signoff/pending``,
+``spare_hold_*_FF``), since the tie wires change the extracted load of their
+clock leaves. The 1.3 column below is that run and the own checks on the
+same build.
+
 Figures by release
 ------------------
 

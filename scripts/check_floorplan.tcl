@@ -424,10 +424,17 @@ proc reaches_port {net port} {
   return 0
 }
 
+# The spare flops of release 1.3 (spare_gNN_flop) stand on no chain by the plan (doc/plan.rst, Spare cells);
+# scripts/spare_check.py holds them to that, and they are counted apart here
 set scan_flops 0
+set spare_flops 0
 foreach inst $std_cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_g*_flop [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chain_errors {}
@@ -487,7 +494,7 @@ if {$chained != $scan_flops} {
   lappend chain_errors "$chained of $scan_flops scan flops on chains"
 }
 verdict scan [expr {![llength $chain_errors]}] [expr {[llength $chain_errors] ? [join $chain_errors ", "] : \
-  "[expr {$scan_chains + 1}] chains, $chained flops, clk chains [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"}]
+  "[expr {$scan_chains + 1}] chains, $chained flops, clk chains [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths][expr {$spare_flops ? ", $spare_flops spare flops apart" : ""}]"}]
 
 # ROUTING LAYERS
 # Signals on M1 to M7, by the flow's settings and by every wire and pin that the DEF holds
