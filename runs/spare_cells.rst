@@ -258,3 +258,188 @@ on Metal3, where in ``spare_dev9`` they came as near as 54 nm on both. There
 remain 1,082 places where a tie wire crosses a clock wire on the next layer
 (415 on Metal2 under Metal3, 131 on Metal3 over Metal2, 536 on Metal3 under
 Metal4), which the clearance does not forbid.
+
+Sign-off of release 1.3
+-----------------------
+
+On the release layout in the clean build, each run in a folder of its own:
+
+- ``--only drc`` on the first GDS of that layout (``spare_drc``): PASS, 3 of
+  3 items, 1,120 s, 82 of the die's 408 windows.
+- ``--only bench,size,placement,routing,power,slack,constrained,exceptions
+  --record`` (``txd-spare``): every check PASS; it wrote the 16 figures of
+  ``txd-spare`` in ``runs/signoff.csv``. Its timing and power folders serve
+  the own checks below.
+- ``--release`` (``spare13_release_clean``): SIGNOFF PASS, see The release
+  run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+     - Target
+   * - Setup at SS, func and shift (ps)
+     - +12.5, +33.6
+     - +12.5, +33.6
+     - at least +10
+   * - Hold at FF, both modes (ps)
+     - +0.6
+     - +0.6 (0.638)
+     - at least 0
+   * - ``power_mw`` at TT
+     - 97.14
+     - 97.140
+     - at most 97.20
+   * - ``leakage_power_mw`` at TT
+     - 2.2285
+     - 2.2285
+     - at most 2.235
+   * - internal, switching (mW); clock, sequential, combinational, banks
+       (mW)
+     - 62.85, 8.06; 7.01, 9.37, 4.75, 76.01
+     - 62.85, 8.06; 7.01, 9.37, 4.75, 76.01
+     - reported
+   * - Standard-cell leakage at SS, TT, FF (uW), banks apart
+     - 1,296.2, 166.1, 100.5
+     - 1,297.3, 166.1, 100.6 (spares 1.23 at SS, 0.09 at TT)
+     - at most 1,309 at SS
+   * - Placed cells (taps, fill and decap apart)
+     - 90,349
+     - 91,361 (1,012 spares and ties)
+     - \-
+   * - Wire length (um)
+     - 871,903
+     - 873,619
+     - \-
+
+The release run
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/txd_spare.toml --release -j 4`` (run
+``spare13_release_clean``, folder ``txd-spare-release``) ran on the clean
+checkout at commit ``3e07516``, on the layout and views built there from
+an empty build folder (the checkout was brought forward from ``7a1b59c``
+through ``6ee7a41``; each step changed only the spare stage, which was built
+again, and the earlier stages reported ``inputs unchanged``). It took 70
+minutes beside the own checks::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 65 s
+  PASS  size         2 of 2 items passed, 88 s
+  PASS  grid         7 of 7 items passed, 89 s
+  PASS  structure    6 of 6 items passed, 114 s
+  PASS  design       14 of 14 items passed, 171 s
+  PASS  frozen       8 of 8 items passed, 363 s
+  PASS  lvs          7 of 7 items passed, 571 s
+  PASS  macros       7 of 7 items passed, 811 s
+  PASS  equiv        6 of 6 items passed, 952 s
+  PASS  parasitics   3 of 3 items passed, 1316 s
+  PASS  electrical   13 of 13 items passed, 1316 s
+  PASS  slack        36 of 36 items passed, 1331 s
+  PASS  corners      11 of 11 items passed, 1334 s
+  PASS  crossings    9 of 9 items passed, 1399 s
+  PASS  bench        16 of 16 items passed, 1855 s
+  PASS  power        4 of 4 items passed, 1903 s
+  PASS  routing      6 of 6 items passed, 1919 s
+  PASS  coverage     3 of 3 items passed, 2377 s
+  PASS  ir           2 of 2 items passed, 2452 s
+  PASS  gatesim      24 of 24 items passed, 3368 s
+  PASS  rtl          7 of 7 items passed, 3403 s
+  PASS  exceptions   3 of 3 items passed, 3780 s
+  PASS  constrained  19 of 19 items passed, 3781 s
+  PASS  clocks       16 of 16 items passed, 3782 s
+  PASS  sdc          23 of 23 items passed, 3783 s
+  PASS  drc          3 of 3 items passed, 3822 s
+  PASS  mutants      2 of 2 items passed, 4193 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS txd-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: ``cells_added`` 1,012 (goal at most 1,012), ``cells_removed``
+0, ``cells_moved`` 0, ``cells_resized`` 46, ``nets_rerouted`` 184, the tie
+nets alone; setup +12.5 ps at SS, hold +0.64 ps at FF; power 97.14 mW
+(goal at most 97.20), leakage 2.2285 mW (goal at most 2.235); IR drop 1.67%
+(11.7 mV); mutants 90% (control 90%), lines 99.7%, branches 99.4%. The
+``[frozen]`` items ports, pins, pin order, outline, placement, netlist and
+clock tree passed against the 1.2 final DEF with the spares and the 46
+swapped cells named under ``except``. Later commits change the
+documentation, the own checks' gating and the floorplan check's count of
+spare flops, none of the stage's inputs.
+
+Hold against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_compare.py`` on sign-off's timing of release 1.1 (its
+``--only slack`` run, ``txd-eco-timing``) and of the release layout: TT and
+SS PASS in both modes; FF FAIL in both modes, 12 endpoints under 10 ps that
+lost more than 0.01 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (FF, func and shift alike)
+     - 1.1 (ps)
+     - 1.3 (ps)
+   * - ``g_group[1].g_lane[0].u_lane.texel[13]`` SI
+     - 8.695
+     - 8.670
+   * - ``g_group[1].g_lane[0].u_lane.texel[17]`` SI
+     - 7.654
+     - 7.639
+   * - ``g_group[0].u_buffer.current_block[309]`` SI
+     - 7.602
+     - 7.589
+   * - ``u_tag.g_tag[13].tag[0]``, ``tag[14]`` SI
+     - 9.197, 9.099
+     - 9.184, 9.086
+   * - ``u_fe.u_header.weight_range[9]`` D
+     - 9.776
+     - 9.763
+   * - ``g_group[0].u_buffer.current_block[151]``, ``[25]``, ``[263]``,
+       ``[431]`` D
+     - 9.914, 8.589, 9.551, 8.755
+     - 9.903, 8.578, 9.540, 8.745
+   * - ``g_group[0].u_buffer.next_block[123]``, ``[379]`` D
+     - 7.770, 4.908
+     - 7.759, 4.898
+
+The 12 input endpoints of release 1.2's miss all came back: at FF in each
+mode ``u_req.skid_request[1]`` 9.500 ps in 1.1, 9.073 in 1.2, 14.980 in
+1.3; ``u_req.head_request[123]`` 3.659, 3.232, 6.357;
+``u_fe.u_fetch_queue.fetch_valid`` 6.533, 6.220, 10.541; the others 5.4 to
+7.2 ps above 1.1. Worst hold at FF is +0.638 ps against +0.63 in 1.1.
+
+Timed in a session of one corner on sign-off's FF extraction, the capture
+leaf of ``g_group[0].u_buffer.next_block[379]``
+(``clknet_leaf_15_g_group_0__u_buffer__1584_``) now carries 0.0157 fF
+more than in 1.2 (12.8467 against 12.8310 fF with its pins), against
+0.0281 fF in ``spare_dev9``: 0.0188 fF more to ground and 0.003 fF less
+coupling to two data nets, with ``spare_g25_hi`` 306 nm from the leaf's
+Metal3 wires. The extraction rules give a wire's ground capacitance by the
+distance to its nearest neighbour, and a tie wire that becomes that
+neighbour changes it even beyond the coupling reach. The loss is listed as
+the own row ``spare_hold_*_FF`` of ``signoff/pending``; the
+``make spare-hold-compare`` target holds it to that row.
+
+A hold ECO by Vt swaps on the routed database, outside the release
+(``make spare-hold-trial``, ``flow/txd/spare_hold.tcl``, on the list that
+``scripts/hold_targets.py`` wrote from the two sign-off runs,
+``flow/txd/spare_hold_targets.tsv``), gave ten of the twelve their loss back
+and more by ten swaps on their paths. It left two, each fed straight from a
+register's output with no cell between: ``current_block[309]`` from
+``u_fe.g_group[3].stored_weights[11]``, whose RVT flavour cost hold at
+registers on its clock leaf in the flow's reading, and ``texel[13]`` from
+``g_group[1].g_lane[0].u_lane.stage2_pair[19]``, whose LVT or RVT flavour
+cost setup on a path under 20 ps. In the flow's reading, ``current_block[309]``
+would take 1.84 ps more with its own register in RVT, at 695 ps of setup on
+its D; ``texel[13]``'s own register in RVT leaves its D 7.2 ps of setup at
+SS in the flow's reading (15.0 before). Neither was taken, and the trial's
+layout was not signed off. The plain fix for those two is a delay from a
+spare gate wired into the scan input by metal, which the stage does not do
+yet.
