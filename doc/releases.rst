@@ -214,24 +214,31 @@ Figures by release
      - 1.0 (1.0.1)
      - 1.1
      - 1.2
+     - 1.3
      - Source
    * - Cells added, removed, resized, moved
      - \-
      - 207, 0, 0, 0 (goals: at most 800 added, none moved)
      - 0, 0, 55,137, 0 (goals: none added, removed or moved)
+     - 1,012, 0, 46, 0 (goals: at most 1,012 added, none removed or moved)
      - sign-off ``frozen``, ``goals``
    * - Cells swapped: SLVT to LVT, SLVT to RVT, LVT to RVT
      - \-
      - \-
      - 6,154, 2,072, 46,911 (3,561 of them registers)
-     - ``build/power/recovery/reports/swaps.tsv``
+     - 0, 0, 46 (for input hold; none a register)
+     - ``build/power/recovery/reports/swaps.tsv``,
+       ``build/spare/finish/reports/hold_swaps.tsv``
    * - Cells by flavour: SLVT, LVT, RVT
      - 13.8%, 86.2%, 0
      - 13.8%, 86.2%, 0
      - 4.7%, 41.1%, 54.2%
-     - ``make vt-share``, ``eco-vt-share``, ``power-vt-share``
+     - 4.6%, 40.6%, 54.8%, spares counted
+     - ``make vt-share``, ``eco-vt-share``, ``power-vt-share``,
+       ``spare-vt-share``
    * - Synthesized cells, registers
      - 82,322, 21,809
+     - 82,476, 21,817
      - 82,476, 21,817
      - 82,476, 21,817
      - sign-off ``design``
@@ -239,13 +246,17 @@ Figures by release
      - +21.5, +208.0, +0.6
      - +21.5, +116.8, +0.6
      - +12.5, +33.6, +0.6
+     - +12.5, +33.6, +0.6
      - sign-off ``slack``
    * - Tag loop at SS, sign-off's extraction (ps)
      - +58.3
      - +60.6
      - +49.5
-     - ``make tag-loop``, ``eco-tag-loop``, ``power-tag-loop``
+     - +49.5
+     - ``make tag-loop``, ``eco-tag-loop``, ``power-tag-loop``,
+       ``spare-tag-loop``
    * - Bench: hit texels per cycle, fill texels per lane cycle, hit latency
+     - 16, 1.0, 5
      - 16, 1.0, 5
      - 16, 1.0, 5
      - 16, 1.0, 5
@@ -254,18 +265,22 @@ Figures by release
      - 97.6
      - 97.59, 63.12, 8.12, 2.349
      - 97.14, 62.85, 8.06, 2.229
+     - 97.14, 62.85, 8.06, 2.229
      - sign-off ``power``
    * - Power at TT: clock, sequential, combinational, banks (mW)
      - \-
      - 7.02, 9.46, 5.10, 76.01
+     - 7.01, 9.37, 4.75, 76.01
      - 7.01, 9.37, 4.75, 76.01
      - sign-off ``power``
    * - Standard-cell leakage at SS and TT (uW), banks apart
      - \-
      - 2,160.7 and 286.8
      - 1,296.2 and 166.1 (60.0% and 57.9% of 1.1; target 60%)
-     - ``make power-leakage``
+     - 1,297.3 and 166.1, spares 1.23 and 0.09 (limit 1,309 at SS)
+     - ``make power-leakage``, ``spare-leakage``
    * - Banks' leakage, every corner (uW, typical view, estimate)
+     - 2,062.4
      - 2,062.4
      - 2,062.4
      - 2,062.4
@@ -274,10 +289,12 @@ Figures by release
      - 1.63%
      - 1.68%
      - 1.67%
+     - 1.67%
      - sign-off ``ir``
    * - Mutants caught, lines, branches
      - 90%, 99.7%, 98.9%
      - 90%, 99.7%, 99.4%
+     - 90%, 99.7%, 99.4% (the 1.1 bench)
      - 90%, 99.7%, 99.4% (the 1.1 bench)
      - sign-off ``mutants``, ``coverage``
    * - Equivalence
@@ -285,11 +302,13 @@ Figures by release
      - the final netlist equal to the patched RTL's synthesis, register by
        register, and that synthesis equal to the patched RTL
      - as for 1.1, with a planted fault found
+     - as for 1.2, with a planted fault found
      - sign-off ``equiv``, ``rtl``; ``make equiv``, ``eco-equiv``,
-       ``power-equiv``
+       ``power-equiv``, ``spare-equiv``
 
-Nothing stays open for releases 1.0.1 and 1.1 in ``signoff/pending``, and for
-release 1.2 only the own row ``power_hold_*_FF``. Five mutants
+Nothing stays open for releases 1.0.1 and 1.1 in ``signoff/pending``, for
+release 1.2 only the own row ``power_hold_*_FF``, and for release 1.3 only
+the own row ``spare_hold_*_FF``. Five mutants
 survive the patched bench, all in logic that the ECO does not change; each is
 worked through to the ports in ``runs/eco_invalidate.rst`` (Surviving
 mutants), and none changes an output there.

@@ -38,7 +38,7 @@ except = ["spare_*",
   "port_buffer_ring_in_data_410100", "port_buffer_ring_in_data_510101", "port_buffer_ring_in_data_610102",
   "port_buffer_ring_in_data_710103", "port_buffer_ring_in_valid10104", "u_fe.u_fetch_queue._0977_",
   "u_fe.u_fetch_queue._1285_"]
-reason = "spare_* are the spare cells, ties and tie nets of release 1.3 (doc/plan.rst, Spare cells); the delay cells, port buffers and inverter named after them take RVT to give the input hold paths of release 1.1 back (doc/plan.rst, Spare cells, Input hold)"
+reason = "spare_* are the spare cells, ties and tie nets of release 1.3 (doc/plan.rst, Spare cells); the delay cells, port buffers, inverter and OA21 named after them take RVT to give the input hold paths of release 1.1 back (doc/plan.rst, Spare cells, Input hold)"
 
 [[goal]]
 figure = "cells_moved"
