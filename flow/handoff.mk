@@ -185,7 +185,7 @@ scan-shift: $(HANDOFF_AFTER)
 	nice $(PYTHON) scripts/scan_shift.py $(HANDOFF_LAYOUT)/final.v --out $(HANDOFF_OUT)/scan_shift \
 	  --simulator '$(SCAN_SIM)' --model tb/models/fakeram7_256x32.sv --set rst_n=1 --set ring_rst_n=1 \
 	  --capture-reset ring_rst_n --capture-clock ring_clk --capture-set ring_in_valid=1 --capture-set ring_in_data=255 \
-	  $(addprefix --reset-value ,$(RING_RESET_VALUES))
+	  $(addprefix --reset-value ,$(RING_RESET_VALUES)) $(if $(SCAN_SPARE_FLOPS),--spare-flops '$(SCAN_SPARE_FLOPS)')
 
 # Passes only when the simulator ends well and the last line it prints is PASS
 XCHECK_LIST = $(HANDOFF_OUT)/xcheck_sim/files.f

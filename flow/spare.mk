@@ -171,7 +171,8 @@ spare-views spare-view-compare spare-abstract-check spare-tag-loop spare-slack-c
 	$(MAKE) --no-print-directory $(patsubst spare-%,%,$@) $(SPARE_HANDOFF)
 
 spare-scan-shift: spare-layout
-	$(MAKE) --no-print-directory scan-shift $(SPARE_HANDOFF) RING_RESET_VALUES="$(ECO_RING_RESET_VALUES)"
+	$(MAKE) --no-print-directory scan-shift $(SPARE_HANDOFF) RING_RESET_VALUES="$(ECO_RING_RESET_VALUES)" \
+	  SCAN_SPARE_FLOPS='spare_g*_flop'
 
 spare-xcheck: eco-src
 	$(MAKE) --no-print-directory xcheck $(SPARE_HANDOFF)

@@ -443,3 +443,91 @@ SS in the flow's reading (15.0 before). Neither was taken, and the trial's
 layout was not signed off. The plain fix for those two is a delay from a
 spare gate wired into the scan input by metal, which the stage does not do
 yet.
+
+Own checks
+----------
+
+``make -k -o spare-layout -o spare-views -o spare-signoff-run spare-signoff``
+ran every own check in one call on the clean build at commit ``3e07516``,
+beside the release run, with the record run's folder ``txd-spare`` standing
+in for the whole run where a check reads sign-off's timing or power (the
+same layout). ``make spare-view-compare`` wrote the views again on the way,
+equal to those the release run was given. Two checks failed there and were
+run again at a later commit, as the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``spare-check``
+     - PASS: 92 groups of 11 cells, legal, gates and ties within 12 um of
+       their centre and flops within 32 um, every standard cell within
+       17.30 um of a group (limit 24), every input tied, tie fanout at most
+       12, outputs open, no spare on a chain or a clock net; on the copy with
+       ``spare_g00_nand`` B left open it FAILs on ties, as it must
+   * - ``spare-tag-loop``
+     - PASS, +49.5 ps at SS on sign-off's SS extraction
+   * - ``spare-slack-compare``
+     - PASS: func SS flow 11.4 against sign-off 12.5 ps, shift SS 21.5
+       against 33.6, hold at FF 2.1 against 0.6
+   * - ``spare-ports``
+     - PASS: port paths read as the stage reads them equal sign-off's, setup
+       at SS inputs 20.4 and 20.4 ps, outputs 35.5 and 35.5; hold at FF
+       inputs 6.4 and 6.4, outputs 31.3 and 31.3, in both modes
+   * - ``spare-view-compare``
+     - PASS, 0 faults
+   * - ``spare-abstract-check``
+     - PASS, 0 faults
+   * - ``spare-vt-share``
+     - PASS, SLVT 4.63% of the cells, spares counted (limit 28%)
+   * - ``spare-insertion``
+     - PASS: every clock's insertion at every corner and mode within 0.0 ps
+       of release 1.2's (limit 1 ps); worst clock-path slew 71.5 ps at SS
+   * - ``spare-clock-spread``
+     - PASS (target ended without error): registers spread 73.0 ps at SS,
+       all sinks 166.6 ps, of which 93.5 ps the banks clocked ahead
+   * - ``spare-scan-shift``
+     - PASS: 17 chains, 0 wrong bits, ring reset capture with 35 flops at
+       their reset values; the 92 spare flops on no chain
+   * - ``spare-xcheck``
+     - PASS
+   * - ``spare-floorplan-check``
+     - FAIL at ``3e07516``: the scan item counted the 92 spare flops among
+       those that must be on chains. The check counts them apart since
+       ``312c1d0``, and a chain through a spare flop still fails it; run
+       again on the same layout: PASS, 17 chains, 21,817 flops, 92 spare
+       flops apart, regions 72.6 to 73.7% (limit 75%)
+   * - ``spare-equiv``
+     - PASS: the final netlist EQUIVALENT to the synthesis of the patched
+       RTL (strict, registers paired), that synthesis EQUIVALENT to the
+       patched RTL, and the planted fault (an AND3 made an OR3) found,
+       exit 1
+   * - ``power-corner-runs``, ``spare-corner-runs``
+     - POWER_CORNERS_TBD
+   * - ``spare-leakage``
+     - LEAKAGE_TBD
+   * - ``spare-hold-compare``
+     - FAIL at FF in both modes, 12 endpoints (Hold against release 1.1);
+       TT and SS PASS. Held to the own row ``spare_hold_*_FF`` since
+       ``cc5b12a``: HOLD_GATE_TBD
+
+What went unchecked
+-------------------
+
+- The hold ECO trial's layout was not signed off, and two of the twelve
+  endpoints need a metal-only fix that the stage does not make.
+- ``nets_rerouted`` is 184, the tie nets; that no released wire moved rests
+  on the splice's byte-for-byte comparison of the released nets and on
+  ``[frozen]`` netlist and placement, since ``[frozen]`` was not asked to
+  keep metal layers (the base layers change with the spares).
+- The GDS was not compared with 1.2's byte for byte; sign-off's ``drc`` ran
+  on 82 of the die's 408 windows, as for every release.
+- The clock nets' spacing rule was emulated by widening their shapes in the
+  scratch DEF; the router's own check round each group and sign-off's drc
+  are what show it was kept.
+- Tie wires still cross clock wires on the next layer in 1,082 places; their
+  effect on the clock tree is in the hold comparison above and in
+  ``spare-insertion`` (no move at 0.1 ps resolution), not measured apart.
+- A metal-only change wired from the spares (``doc/integration.rst``,
+  Metal-only changes) has not been made and signed off on this layout.

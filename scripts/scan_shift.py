@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -1023,6 +1024,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-flops", default="", help="a name pattern of spare flops that stand on no chain by the plan")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="scan_mode")
     parser.add_argument("--set", action="append", default=[], metavar="PORT=VALUE",
@@ -1101,7 +1103,13 @@ def main():
         print(f"chain {chain['index']}: {args.scan_in}[{chain['index']}] to {args.scan_out}[{chain['index']}], "
               f"{chain['length']} flops, {chain['buffers']} buffers, {chain['inverters']} inverters, "
               f"clock {chain['clock']}, {polarity}{empty}")
+    # The spare flops of release 1.3 stand on no chain by the plan (doc/plan.rst, Spare cells), which
+    # scripts/spare_check.py holds; any other scan flop off the chains fails
+    spares = [name for name in off_chain if fnmatch.fnmatchcase(name, args.spare_flops)] if args.spare_flops else []
+    off_chain = [name for name in off_chain if name not in spares]
     print(f"scan flops on no chain: {len(off_chain)}{listing(off_chain)}")
+    if args.spare_flops:
+        print(f"spare flops on no chain, apart: {len(spares)}")
     print(f"registers without scan: {len(unscanned)}{listing(unscanned)}")
     failed |= bool(off_chain or unscanned)
     clocks = sorted({chain["clock"] for chain in chains if chain["clock"]})
