@@ -451,9 +451,9 @@ Own checks
 ran every own check in one call on the clean build at commit ``3e07516``,
 beside the release run, with the record run's folder ``txd-spare`` standing
 in for the whole run where a check reads sign-off's timing or power (the
-same layout). ``make spare-view-compare`` wrote the views again on the way,
-equal to those the release run was given. Two checks failed there and were
-run again at a later commit, as the table says.
+same layout). ``make spare-view-compare`` wrote the views again on the way.
+Three checks failed there and were run again at a later commit, as the
+table says.
 
 .. list-table::
    :header-rows: 1
@@ -488,29 +488,38 @@ run again at a later commit, as the table says.
      - PASS (target ended without error): registers spread 73.0 ps at SS,
        all sinks 166.6 ps, of which 93.5 ps the banks clocked ahead
    * - ``spare-scan-shift``
-     - PASS: 17 chains, 0 wrong bits, ring reset capture with 35 flops at
-       their reset values; the 92 spare flops on no chain
+     - FAIL at ``3e07516``: 17 chains shifted with 0 wrong bits and the ring
+       reset capture left 35 flops at their reset values, but the 92 spare
+       flops counted as scan flops off the chains. The check sets spare
+       flops apart since ``5ccf23b``, and fails on any other flop off the
+       chains; run again there on the same layout: PASS, 0 scan flops on no
+       chain, 92 spare flops apart, 17 chains with 0 wrong bits
    * - ``spare-xcheck``
      - PASS
    * - ``spare-floorplan-check``
      - FAIL at ``3e07516``: the scan item counted the 92 spare flops among
        those that must be on chains. The check counts them apart since
        ``312c1d0``, and a chain through a spare flop still fails it; run
-       again on the same layout: PASS, 17 chains, 21,817 flops, 92 spare
-       flops apart, regions 72.6 to 73.7% (limit 75%)
+       again at ``5ccf23b`` on the same layout: PASS, 17 chains, 21,817
+       flops, 92 spare flops apart, regions 72.6 to 73.7% (limit 75%)
    * - ``spare-equiv``
      - PASS: the final netlist EQUIVALENT to the synthesis of the patched
        RTL (strict, registers paired), that synthesis EQUIVALENT to the
        patched RTL, and the planted fault (an AND3 made an OR3) found,
        exit 1
    * - ``power-corner-runs``, ``spare-corner-runs``
-     - POWER_CORNERS_TBD
+     - PASS: sign-off's power check of 1.1 at TT and SS, of 1.2 at SS, FF
+       and TT, and of 1.3 at SS and FF, and sign-off's ``--only slack`` of
+       1.1, each in a folder of its own
    * - ``spare-leakage``
-     - LEAKAGE_TBD
+     - PASS: standard cells at TT 166.14 uW, 100.04% of 1.2's 166.07; at SS
+       1,297.26 uW, 100.08% of 1.2's 1,296.21, within the limit of
+       1,309 uW; the spares 0.09 and 1.23 uW
    * - ``spare-hold-compare``
      - FAIL at FF in both modes, 12 endpoints (Hold against release 1.1);
        TT and SS PASS. Held to the own row ``spare_hold_*_FF`` since
-       ``cc5b12a``: HOLD_GATE_TBD
+       ``cc5b12a``: run again at ``5ccf23b``, PENDING at FF in both modes
+       (listed as ``spare_hold_*_FF``), PASS at TT and SS
 
 What went unchecked
 -------------------
