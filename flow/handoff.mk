@@ -123,7 +123,8 @@ route-gate: $(HANDOFF_AFTER)
 	GATE_LAYOUT=$(abspath $(HANDOFF_LAYOUT)) GATE_OUT=$(abspath $(GATE_DIR)) \
 	  $(PNR_RUN) flow/txd/gate_reports.tcl > $(GATE_DIR)/gate_reports.log 2>&1 || { tail -20 $(GATE_DIR)/gate_reports.log; exit 1; }
 	$(PYTHON) scripts/route_gate.py --figures $(GATE_DIR)/gate.txt --log $(GATE_DIR)/gate_reports.log \
-	  --route-reports $(GATE_ROUTE_REPORTS) --layout-reports $(HANDOFF_LAYOUT)/reports --pending signoff/pending
+	  --route-reports $(GATE_ROUTE_REPORTS) --layout-reports $(HANDOFF_LAYOUT)/reports --pending signoff/pending \
+	  $(if $(GATE_UNCLOCKED_ALLOWED),--unclocked-allowed '$(GATE_UNCLOCKED_ALLOWED)')
 
 # EQUIVALENCE OF THE FINISHED NETLIST
 equiv: $(HANDOFF_AFTER)

@@ -155,7 +155,7 @@ spare-hold-trial: spare-layout
 # CHECKS OF THE SPARE LAYOUT
 # The release's own targets, pointed at the stage's folders
 SPARE_HANDOFF = HANDOFF_LAYOUT=$(SPARE_LAYOUT) HANDOFF_SYNTH=$(ECO_BUILD)/synth HANDOFF_OUT=$(SPARE_BUILD) \
-  HANDOFF_AFTER= SIGNOFF_RUN_OUT=$(SIGNOFF_OUT)/txd-spare GATE_ROUTE_REPORTS=$(SPARE_ROUTE)/reports \
+  HANDOFF_AFTER= SIGNOFF_RUN_OUT=$(SIGNOFF_OUT)/txd-spare GATE_ROUTE_REPORTS=$(SPARE_ROUTE) \
   RTL_FILES="$(ECO_RTL_FILES)" FLOW_VTS="$(SPARE_VTS)" VT_SHARE_LIMIT=$(SPARE_SLVT_LIMIT)
 # The specification's limit of 28% SLVT, spares counted as cells
 SPARE_SLVT_LIMIT = 28
@@ -163,8 +163,11 @@ SPARE_SLVT_LIMIT = 28
 .PHONY: spare-route-gate spare-views spare-view-compare spare-abstract-check spare-tag-loop spare-slack-compare \
   spare-vt-share spare-clock-tree spare-clock-spread spare-scan-shift spare-xcheck spare-floorplan-check spare-equiv \
   spare-check spare-ports spare-insertion spare-ci
+# The router's report is its rule check round each group on the spliced layout (route/drc.rpt): the scratch
+# session's own report counts the held wires' clashes among themselves. The spare flops' clock pins, tied low by
+# the plan, are the only unclocked pins allowed.
 spare-route-gate: spare-layout
-	$(MAKE) --no-print-directory route-gate $(SPARE_HANDOFF)
+	$(MAKE) --no-print-directory route-gate $(SPARE_HANDOFF) GATE_UNCLOCKED_ALLOWED='spare_g*_flop/CLK'
 
 spare-views spare-view-compare spare-abstract-check spare-tag-loop spare-slack-compare spare-vt-share spare-clock-spread \
   spare-clock-tree: spare-layout

@@ -515,6 +515,17 @@ table says.
      - PASS: standard cells at TT 166.14 uW, 100.04% of 1.2's 166.07; at SS
        1,297.26 uW, 100.08% of 1.2's 1,296.21, within the limit of
        1,309 uW; the spares 0.09 and 1.23 uW
+   * - ``spare-route-gate`` (``make spare-ci``, outside ``spare-signoff``)
+     - FAIL at ``4799d7a``: it read the scratch session's router report,
+       which counts 751,331 clashes of the held wires among themselves (the
+       clock wires widened over their neighbours), and counted the 92 spare
+       flops' clock pins, tied low by the plan, as unclocked. Since
+       ``GATE_FIX`` it reads the router's rule check round each group on the
+       spliced layout and sets apart a block of unclocked pins that are all
+       spare flops' clock pins; run again on the same layout: PASS, 0
+       violations, 0 lines from check_setup beside the 92 spare clock pins,
+       setup 11.4 ps and hold 2.1 ps in the flow's reading. The 1.1 route
+       gate passes with the changed script as before.
    * - ``spare-hold-compare``
      - FAIL at FF in both modes, 12 endpoints (Hold against release 1.1);
        TT and SS PASS. Held to the own row ``spare_hold_*_FF`` since
@@ -524,6 +535,15 @@ table says.
 What went unchecked
 -------------------
 
+- The router's own report of the scratch session counts the held wires'
+  clashes among themselves and is not read; what stands for the router's
+  check of the tie nets is its rule check round each group on the spliced
+  layout (0 violations) and sign-off's ``drc``. Its antenna check of the tie
+  nets found 0 net and 0 pin violations; the kit has no antenna rules for
+  sign-off.
+- Fill is not named under ``[frozen]`` ``except``: the fill taken out under
+  the spares and the ``SPAREFILL_`` cells put back are not counted by
+  ``cells_added`` or ``cells_removed``, nor judged by ``placement``.
 - The hold ECO trial's layout was not signed off, and two of the twelve
   endpoints need a metal-only fix that the stage does not make.
 - ``nets_rerouted`` is 184, the tie nets; that no released wire moved rests

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -107,12 +108,31 @@ def sdc_warnings(path):
     return warnings
 
 
-def check_setup_findings(folder):
+def check_setup_findings(folder, unclocked_allowed=None):
+    """Every line of check_setup's report is a finding; with unclocked_allowed, a block of unclocked register pins
+    every one of which matches that pattern (the spare flops of release 1.3, whose clock is tied low by the plan)
+    is not, and its pins are returned apart."""
     findings = {}
+    allowed = {}
     for mode in MODES:
-        lines = read_lines(os.path.join(folder, f"check_setup_{mode}.rpt"), "check_setup report")
-        findings[mode] = [line for line in lines if line.strip()]
-    return findings
+        lines = [line for line in read_lines(os.path.join(folder, f"check_setup_{mode}.rpt"), "check_setup report")
+                 if line.strip()]
+        kept, apart = [], []
+        index = 0
+        while index < len(lines):
+            header = re.match(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.", lines[index].strip())
+            if header and unclocked_allowed:
+                count = int(header.group(1))
+                pins = [line.strip() for line in lines[index + 1:index + 1 + count]]
+                if len(pins) == count and all(fnmatch.fnmatchcase(pin, unclocked_allowed) for pin in pins):
+                    apart += pins
+                    index += 1 + count
+                    continue
+            kept.append(lines[index])
+            index += 1
+        findings[mode] = kept
+        allowed[mode] = apart
+    return findings, allowed
 
 
 # PENDING ROWS
@@ -132,6 +152,8 @@ def main():
     parser.add_argument("--route-reports", required=True, help="report folder of the routing stage")
     parser.add_argument("--layout-reports", required=True, help="report folder of the finished layout")
     parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--unclocked-allowed", help="a pin pattern: unclocked register pins that all match it are no "
+                        "finding (the spare flops, whose clock is tied by the plan)")
     args = parser.parse_args()
 
     try:
@@ -139,7 +161,7 @@ def main():
         summary_line, summary = read_summary(os.path.join(args.layout_reports, "summary.txt"))
         drc_report, drc_count = router_drc(args.route_reports)
         warnings = sdc_warnings(args.log)
-        findings = check_setup_findings(os.path.dirname(os.path.abspath(args.figures)))
+        findings, allowed = check_setup_findings(os.path.dirname(os.path.abspath(args.figures)), args.unclocked_allowed)
         pending = read_pending(args.pending)
 
         setup = {f"{mode}_{corner}": number(figures, f"setup_{mode}_{corner}") for mode in MODES for corner in CORNERS}
@@ -172,7 +194,9 @@ def main():
         ("flow_route_drc", drc_count == 0, f"{drc_count} violations in {drc_report}", []),
         ("flow_unrouted_nets", unrouted == 0, f"{unrouted} nets", lists.get("unrouted_net", [])),
         ("flow_unconstrained", not any(findings.values()),
-         ", ".join(f"{mode} {len(lines)} lines from check_setup" for mode, lines in findings.items()),
+         ", ".join(f"{mode} {len(lines)} lines from check_setup"
+                   + (f" ({len(allowed[mode])} unclocked spare pins apart)" if allowed[mode] else "")
+                   for mode, lines in findings.items()),
          [line for lines in findings.values() for line in lines]),
         ("flow_sdc_unmatched", not any(warnings.values()),
          ", ".join(f"{mode} {len(lines)} warnings" for mode, lines in warnings.items()),
