@@ -520,7 +520,7 @@ table says.
        which counts 751,331 clashes of the held wires among themselves (the
        clock wires widened over their neighbours), and counted the 92 spare
        flops' clock pins, tied low by the plan, as unclocked. Since
-       ``GATE_FIX`` it reads the router's rule check round each group on the
+       ``1e44505`` it reads the router's rule check round each group on the
        spliced layout and sets apart a block of unclocked pins that are all
        spare flops' clock pins; run again on the same layout: PASS, 0
        violations, 0 lines from check_setup beside the 92 spare clock pins,
