@@ -560,3 +560,12 @@ What went unchecked
   ``spare-insertion`` (no move at 0.1 ps resolution), not measured apart.
 - A metal-only change wired from the spares (``doc/integration.rst``,
   Metal-only changes) has not been made and signed off on this layout.
+
+CI
+--
+
+``.ci/run`` with an empty home folder on a new clone of commit ``d6edd7b``
+ended ``CI EXIT 0`` in 34 minutes: model self-test, bench with mutants and
+coverage, the flow at full size, early sign-off, the floorplan and route
+gates, equivalence, and release 1.1's bench and stage. It runs neither the
+1.2 recovery nor the 1.3 spare stage, which ``make signoff-all`` covers.
