@@ -938,6 +938,44 @@ hold. No cell is added. ``make spare-ports`` compares this reading of the
 port paths with sign-off's, and ``make spare-hold-compare`` holds every
 endpoint against 1.1's sign-off hold at FF, TT and SS in both modes.
 
+Hold against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every endpoint under 10 ps of hold at FF, TT or SS in release 1.1 keeps its
+1.1 sign-off hold to 0.01 ps (``make spare-hold-compare``). The tie wires
+change the extracted context of clock wires near them: the extraction rules
+give a wire's capacitance to ground by its nearest neighbour on its own
+layer and by the nearest wire above and below it, so a tie wire beside,
+over or under a clock wire adds to that clock net even beyond the coupling
+reach above. A capture clock that arrives a few hundredths of a ps later
+costs the paths behind it that much hold. In the first release run of the
+stage, 12 such endpoints lost 0.010 to 0.025 ps.
+
+Keeping every tie wire off every clock wire within two layers was tried
+and not taken: with the clock wires' shadows on Metal2 to Metal4 closing the
+rows under them, 58% of the row length was closed to spares and no spare
+flop found room within 32 um of its group's centre; with the spares where
+they stood, the router ended with 855 violations round the shadows
+(``runs/spare_cells.rst``, Hold against release 1.1). The stage mends the
+few endpoints that lose hold instead, at two points:
+
+- An endpoint whose data path has no cell between two registers, and whose
+  registers cannot take a higher Vt without losing setup, has its capture
+  clock net kept clear of the tie wires on every layer by 0.4 um
+  (``flow/txd/spare_shadow_nets.txt``, routing blockages on Metal2 and Metal3
+  in the scratch DEF).
+- The others are listed by sign-off's hold comparison of the layout before
+  the last step against 1.1 (``make spare-hold-targets`` writes
+  ``flow/txd/spare_hold_targets.tsv``, which names that layout's DEF, and
+  the stage stops on another). The last step (``flow/txd/spare_hold.tcl``)
+  gives each listed endpoint its loss back and 0.05 ps more in the flow's
+  reading by a higher Vt on a cell already on its path: a combinational
+  cell, delay cells first, then the launching register, last the capturing
+  one. A swap stands where the setup through the cell keeps 20 ps in the
+  flow's reading, or does not fall where it was lower, and no other
+  endpoint under 12 ps of hold on the nets round the cell loses more than
+  0.005 ps. No cell is added, moved or resized and no wire changes.
+
 Margins
 ~~~~~~~
 

@@ -48,6 +48,16 @@ SPARE_TIE_NETS = 'spare_*'
 # Metal3, so a clock wire counts that much less the minimum spacing (18 nm) wider on those layers. Above Metal3,
 # where no tie wire runs, one track pitch.
 SPARE_CLOCK_CLEARANCE = M1=90,M2=162,M3=126,M4=48,M5=48,M6=64,M7=64
+# The last hold step: the endpoints that sign-off's hold comparison of the layout before it against release 1.1
+# lists (SPARE_HOLD_TARGETS, written by make spare-hold-targets from that layout, whose DEF it names) are given
+# their hold back by Vt swaps on cells already on their paths (flow/txd/spare_hold.tcl). The layout before the
+# step stays in SPARE_UNMENDED.
+SPARE_HOLD_TARGETS = flow/txd/spare_hold_targets.tsv
+SPARE_UNMENDED = $(SPARE_BUILD)/unmended
+# The clock nets that no tie wire may come near on any layer, within SPARE_SHADOW_MARGIN: beyond the coupling
+# reach of the rules' tables, since a new nearest neighbour changes a wire's fringe to ground as well
+SPARE_SHADOW_NETS = flow/txd/spare_shadow_nets.txt
+SPARE_SHADOW_MARGIN = 400
 SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SPARE_BUILD)/routed && \
 	mkdir -p $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE)/reports $(SPARE_BUILD)/routed && \
 	cp $(POWER_LAYOUT)/final.odb $(SPARE_BUILD)/start/txd.odb && cp $(POWER_LAYOUT)/final.spef $(SPARE_BUILD)/start/txd.spef && \
@@ -73,7 +83,8 @@ SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SP
 	  fi; \
 	  $(PYTHON) flow/txd/held_wires.py hold --input $(SPARE_BUILD)/spare/txd.def --output $(SPARE_ROUTE)/scratch.def \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --route $(SPARE_TIE_NETS) \
-	    --clock-clearance $(SPARE_CLOCK_CLEARANCE) --keepouts $(SPARE_ROUTE)/keepouts.tsv || exit 1; \
+	    --clock-clearance $(SPARE_CLOCK_CLEARANCE) --shadow-nets $(SPARE_SHADOW_NETS) --shadow-margin $(SPARE_SHADOW_MARGIN) \
+	    --keepouts $(SPARE_ROUTE)/keepouts.tsv || exit 1; \
 	  rm -f $(SPARE_ROUTE)/touching.tsv $(SPARE_ROUTE)/drc.tsv; place=1; \
 	  if SPARE_SCRATCH=$(SPARE_ROUTE)/scratch.def SPARE_ROUTED=$(SPARE_ROUTE)/scratch_routed.def \
 	    SPARE_REPORTS=$(SPARE_ROUTE)/reports FLOW_VTS="$(SPARE_VTS)" $(PNR_RUN_IN) flow/txd/spare_route.tcl \
@@ -114,43 +125,52 @@ SPARE_STAGE_RUN = rm -rf $(SPARE_BUILD)/start $(SPARE_PORTS) $(SPARE_ROUTE) $(SP
 	DEF_IN=$(SPARE_ROUTE)/routed.def DB_OUT=$(SPARE_BUILD)/routed/txd.odb FLOW_VTS="$(SPARE_VTS)" \
 	  $(PNR_RUN_IN) flow/txd/def_to_db.tcl > $(SPARE_BUILD)/routed/def_to_db.log 2>&1 && \
 	FLOW_VTS="$(SPARE_VTS)" TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_finish.tcl && \
+	rm -rf $(SPARE_UNMENDED) && mv $(SPARE_LAYOUT) $(SPARE_UNMENDED) && \
+	$(call gds_merge,$(SPARE_UNMENDED),$(POWER_LEF),$(POWER_GDS))
+
+# The hold step, a stage of its own on the layout before it: the list must have been read from that layout
+SPARE_HOLD_RUN = rm -rf $(SPARE_BUILD)/hold_in $(SPARE_LAYOUT) && mkdir -p $(SPARE_BUILD)/hold_in && \
+	cp $(SPARE_UNMENDED)/final.odb $(SPARE_BUILD)/hold_in/txd.odb && \
+	read=$$(sed -n '1s/.*final DEF sha256 \([0-9a-f]\{16\}\).*/\1/p' $(SPARE_HOLD_TARGETS)) && \
+	this=$$(sha256sum $(SPARE_UNMENDED)/final.def | cut -c1-16) && \
+	{ [ "$$read" = "$$this" ] || { echo "spare hold: $(SPARE_HOLD_TARGETS) was read from the layout $$read..., not from this one ($$this...); make spare-hold-targets writes it"; exit 1; }; } && \
+	SPARE_HOLD_TARGETS=$(abspath $(SPARE_HOLD_TARGETS)) SPARE_HOLD_OUT=layout FLOW_VTS="$(SPARE_VTS)" \
+	  TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_hold.tcl && \
 	$(call gds_merge,$(SPARE_LAYOUT),$(POWER_LEF),$(POWER_GDS))
 
 # The stage's settings count among its inputs, with its files
 SPARE_STAGE_SETTINGS = vts=$(SPARE_VTS) m2=$(SPARE_M2_BLOCKED) attempts=$(SPARE_ATTEMPTS) drc=$(SPARE_DRC_MARGIN_UM) \
   near=$(SPARE_NEAR_UM) margin=$(SPARE_WIRE_MARGIN) flop=$(SPARE_FLOP_TRACKS) ties=$(SPARE_TIE_NETS) \
-  clock=$(SPARE_CLOCK_CLEARANCE)
+  clock=$(SPARE_CLOCK_CLEARANCE) shadow=$(SPARE_SHADOW_MARGIN)
 SPARE_STAGE_FILES = flow/txd/spare_cells.tcl flow/txd/spare_drc.tcl flow/txd/held_wires.py flow/txd/route_room.py flow/txd/spare_route.tcl flow/txd/def_to_db.tcl \
-  flow/txd/spare_finish.tcl flow/txd/port_timing.tcl flow/txd/port_extract.tcl
+  flow/txd/spare_finish.tcl flow/txd/port_timing.tcl flow/txd/port_extract.tcl $(SPARE_SHADOW_NETS)
 
-.PHONY: spare-layout spare-hold-targets spare-hold-trial
-spare-layout: power-layout
+.PHONY: spare-layout spare-unmended spare-hold-targets
+spare-unmended: power-layout
 	$(call stage_in,$(SPARE_BUILD),stage,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(SPARE_STAGE_FILES) \
 	  $(ECO_LAYOUT)/final.def $(POWER_LAYOUT)/final.def,$(PNR_TOOL_VERSION) $(SPARE_STAGE_SETTINGS),$(SPARE_STAGE_RUN))
-	@cp $(SPARE_BUILD)/stage/stamp $(SPARE_LAYOUT)/stamp
+	@cp $(SPARE_BUILD)/stage/stamp $(SPARE_UNMENDED)/stamp
 	@cat $(SPARE_BUILD)/finish/reports/summary.txt
 	@grep -h '^\(spare\|held_wires\)' $(SPARE_BUILD)/stage/stage.log
 
-# HOLD ECO TRIAL, NOT PART OF THE RELEASE
-# The endpoints that sign-off's hold comparison of the layout against release 1.1 lists
-# (flow/txd/spare_hold_targets.tsv, written by make spare-hold-targets) are given their hold back by Vt swaps
-# on the routed database (flow/txd/spare_hold.tcl), into hold_trial/. It fails where an endpoint's path has no
-# cell that may take a higher Vt (runs/spare_cells.rst, Hold against release 1.1).
-SPARE_HOLD_TARGETS = flow/txd/spare_hold_targets.tsv
-spare-hold-targets:
-	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run $(SPARE_CONFIG) --only slack -j 4 --out $(SIGNOFF_OUT)/txd-spare-slack \
-	  > $(SIGNOFF_OUT)/txd-spare-slack.log 2>&1 || { tail -5 $(SIGNOFF_OUT)/txd-spare-slack.log; exit 1; }
-	$(PYTHON) scripts/hold_targets.py --before $(SIGNOFF_OUT)/txd-eco-timing/timing \
-	  --after $(SIGNOFF_OUT)/txd-spare-slack/timing --output $(SPARE_HOLD_TARGETS) \
-	  --label "sign-off's --only slack of release 1.1 and of release 1.3 (final DEF sha256 $$(sha256sum $(SPARE_LAYOUT)/final.def | cut -c1-16)...)"
+spare-layout: spare-unmended
+	$(call stage_in,$(SPARE_BUILD),hold,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(SPARE_BUILD)/stage/stamp flow/txd/spare_hold.tcl \
+	  $(SPARE_HOLD_TARGETS),$(PNR_TOOL_VERSION) vts=$(SPARE_VTS),$(SPARE_HOLD_RUN))
+	@cp $(SPARE_BUILD)/hold/stamp $(SPARE_LAYOUT)/stamp
+	@grep -h '^spare hold' $(SPARE_BUILD)/hold/hold.log
 
-spare-hold-trial: spare-layout
-	rm -rf $(SPARE_BUILD)/hold_in $(SPARE_BUILD)/hold $(SPARE_BUILD)/hold_trial && mkdir -p $(SPARE_BUILD)/hold_in
-	cp $(SPARE_LAYOUT)/final.odb $(SPARE_BUILD)/hold_in/txd.odb
-	SPARE_HOLD_TARGETS=$(abspath $(SPARE_HOLD_TARGETS)) SPARE_HOLD_OUT=hold_trial FLOW_VTS="$(SPARE_VTS)" \
-	  TXD_BUILD=$(SPARE_BUILD) $(PNR_RUN_IN) flow/txd/spare_hold.tcl > $(SPARE_BUILD)/hold_trial.log 2>&1; \
-	  status=$$?; grep '^spare hold' $(SPARE_BUILD)/hold_trial.log; test $$status -eq 0
+# HOLD TARGETS
+# The list that the stage's last step reads: sign-off's --only slack of the layout before that step
+# ($(SPARE_UNMENDED)), compared with release 1.1 endpoint by endpoint (scripts/hold_targets.py). The list names
+# that layout's DEF, and the stage stops if it is run on another.
+spare-hold-targets: spare-unmended
+	@mkdir -p $(SIGNOFF_OUT)
+	@test -f $(SIGNOFF_OUT)/txd-eco-timing/timing/func/FF/sta.tsv || { echo "no sign-off timing of release 1.1: make power-corner-runs"; exit 1; }
+	$(SIGNOFF) run $(SPARE_CONFIG) --only slack -j 4 -D layout=$(SPARE_UNMENDED) --out $(SIGNOFF_OUT)/txd-spare-unmended \
+	  > $(SIGNOFF_OUT)/txd-spare-unmended.log 2>&1 || { tail -5 $(SIGNOFF_OUT)/txd-spare-unmended.log; exit 1; }
+	$(PYTHON) scripts/hold_targets.py --before $(SIGNOFF_OUT)/txd-eco-timing/timing \
+	  --after $(SIGNOFF_OUT)/txd-spare-unmended/timing --output $(SPARE_HOLD_TARGETS) \
+	  --label "sign-off's --only slack of release 1.1 and of release 1.3 before its hold step (final DEF sha256 $$(sha256sum $(SPARE_UNMENDED)/final.def | cut -c1-16)...)"
 
 # CHECKS OF THE SPARE LAYOUT
 # The release's own targets, pointed at the stage's folders

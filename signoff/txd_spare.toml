@@ -27,7 +27,8 @@ sdc = ["constraints/txd_shift.sdc"]
 start = "build/power/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_tree"]
 # spare_* are the spare gates, flops and ties with their tie nets; the others are the cells already on the
-# narrow input hold paths that take RVT (build/spare/finish/reports/hold_swaps.tsv)
+# narrow input hold paths that take RVT (build/spare/finish/reports/hold_swaps.tsv), then the cells on the paths
+# of the hold step's list that take RVT (build/spare/hold/reports/hold_swaps.tsv)
 except = ["spare_*",
   "hold15028", "hold15064", "hold15084", "hold15086", "hold15088", "hold15090", "hold15092", "hold15094",
   "hold15096", "hold15100", "hold15104", "hold15108", "hold15110", "hold15116", "hold15118", "hold15122",
@@ -37,8 +38,10 @@ except = ["spare_*",
   "port_buffer_ring_in_data_110097", "port_buffer_ring_in_data_210098", "port_buffer_ring_in_data_310099",
   "port_buffer_ring_in_data_410100", "port_buffer_ring_in_data_510101", "port_buffer_ring_in_data_610102",
   "port_buffer_ring_in_data_710103", "port_buffer_ring_in_valid10104", "u_fe.u_fetch_queue._0977_",
-  "u_fe.u_fetch_queue._1285_"]
-reason = "spare_* are the spare cells, ties and tie nets of release 1.3 (doc/plan.rst, Spare cells); the delay cells, port buffers, inverter and OA21 named after them take RVT to give the input hold paths of release 1.1 back (doc/plan.rst, Spare cells, Input hold)"
+  "u_fe.u_fetch_queue._1285_",
+  "u_fe._4541_", "u_fe._4716_", "u_fe.u_header._2832_", "g_group[1].u_buffer.current_block[575]$_DFF_P_",
+  "u_tag.g_tag[5].tag[0]$_DFF_P_", "u_tag.g_tag[21].tag[16]$_DFF_P_"]
+reason = "spare_* are the spare cells, ties and tie nets of release 1.3 (doc/plan.rst, Spare cells); the delay cells, port buffers, inverter and OA21 named after them take RVT to give the input hold paths of release 1.1 back (doc/plan.rst, Spare cells, Input hold), and the last three inverters and three registers take RVT to give six endpoints their 1.1 hold back (doc/plan.rst, Spare cells, Hold against release 1.1)"
 
 [[goal]]
 figure = "cells_moved"

@@ -7,6 +7,9 @@ hold: DEF -> scratch DEF. Every net of NETS whose name does not match --route mo
     where its centre falls between grid points), each via at its point. With --clock-clearance, the shapes of
     the clock nets (vias by their metal shapes) grow by the given amount on every side, so that the routed nets
     keep that far from the clock tree and add no coupling to it; the splice keeps the real shapes. With
+    --shadow-nets, every shape of the clock nets listed in that file (vias by their metal shapes), on whatever
+    layer, also becomes a routing blockage on each layer of --shadow-layers, grown by --shadow-margin on every
+    side, so that no routed net passes over, under or beside those nets within that reach. With
     --keepouts, the boxes where the router's rule check found a routed net too near a held wire become routing
     blockages, on a cut layer and the metal on both sides of it, for the next routing. The router takes special nets as fixed, so it routes the --route nets alone among all the old wires.
 splice: DEF, routed scratch DEF -> DEF. The NETS entries of the --route nets come from the routed scratch DEF,
@@ -206,6 +209,21 @@ def widened(shapes, clearance, via_rects, widths):
     return out
 
 
+def shadowed(shapes, layers, margin, via_rects):
+    """Blockages on the given layers round every shape of a net, grown by margin."""
+    rects = []
+    for layer, width, start, end in shapes:
+        if isinstance(end, str):
+            for via_layer, boxes in via_rects.get(end, {}).items():
+                for x1, y1, x2, y2 in boxes:
+                    rects.append((start[0] + x1, start[1] + y1, start[0] + x2, start[1] + y2))
+            continue
+        half = width // 2
+        rects.append((min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                      max(start[0], end[0]) + half, max(start[1], end[1]) + half))
+    return [(layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin) for x1, y1, x2, y2 in rects for layer in layers]
+
+
 def hold(args):
     text = open(args.input).read()
     widths_um, lef_vias = read_lef_layers(args.tech_lef)
@@ -221,6 +239,16 @@ def hold(args):
             layer, value = pair.split("=")
             clearance[layer] = int(value)
     clocks = 0
+    shadow_nets = set()
+    if args.shadow_nets:
+        for line in open(args.shadow_nets).read().splitlines():
+            line = line.split("#", 1)[0].strip()
+            if line:
+                shadow_nets.add(line)
+        if not shadow_nets:
+            raise DefError(f"{args.shadow_nets} lists no net")
+    shadows = []
+    shadowed_nets = set()
     kept, held = [], []
     for item in items:
         name = item.split(None, 2)[1]
@@ -240,6 +268,11 @@ def hold(args):
             try:
                 shapes = special_wiring(item[at:], widths, via_layers,
                                         lambda layer: layer_widths.get(layer, widths[layer]))
+                if name.replace("\\", "") in shadow_nets:
+                    if not re.search(r"\+ USE CLOCK\b", connections):
+                        raise DefError(f"{name} of {args.shadow_nets} is no clock net")
+                    shadows += shadowed(shapes, args.shadow_layers, args.shadow_margin, via_rects)
+                    shadowed_nets.add(name.replace("\\", ""))
                 if clearance and re.search(r"\+ USE CLOCK\b", connections):
                     shapes = widened(shapes, clearance, via_rects, widths)
                     clocks += 1
@@ -263,7 +296,13 @@ def hold(args):
     count = int(where.group(1)) + len(held)
     head = (head[:where.start()] + f"SPECIALNETS {count} ;\n" + head[where.end():end + 1] + "".join(held)
             + head[end + 1:])
-    keepouts = []
+    if shadow_nets - shadowed_nets:
+        raise DefError(f"{len(shadow_nets - shadowed_nets)} nets of {args.shadow_nets} have no wiring in the DEF, "
+                       f"first {sorted(shadow_nets - shadowed_nets)[0]}")
+    keepouts = [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n" for layer, x1, y1, x2, y2 in shadows]
+    if shadow_nets:
+        print(f"held_wires: {len(shadows)} blockages on {','.join(args.shadow_layers)} round the "
+              f"{len(shadowed_nets)} clock nets of {args.shadow_nets}")
     if args.keepouts:
         for line in open(args.keepouts).read().splitlines():
             fields = line.split("\t")
@@ -287,8 +326,8 @@ def hold(args):
                 + head[section.end():end] + "".join(keepouts) + head[end:])
     out = head + f"NETS {len(kept)} ;\n" + "".join(kept) + tail
     open(args.output, "w").write(out)
-    if keepouts:
-        print(f"held_wires: {len(keepouts)} keep-outs where the rule check found the routed nets too near a held wire")
+    if len(keepouts) > len(shadows):
+        print(f"held_wires: {len(keepouts) - len(shadows)} keep-outs where the rule check found the routed nets too near a held wire")
     print(f"held_wires: {len(held)} nets held as special wiring, {clocks} clock nets of them widened, "
           f"{len(kept)} left to route")
 
@@ -428,6 +467,10 @@ def main():
     parser.add_argument("--keepout-margin", type=int, default=100, help="units added round each keep-out")
     parser.add_argument("--clock-clearance", metavar="LAYER=UNITS,...",
                         help="hold: the clock nets' held shapes grow by this much on each side, per layer")
+    parser.add_argument("--shadow-nets", metavar="FILE",
+                        help="hold: clock nets (one a line, # comments, names without the DEF's escapes) that no routed net may pass near on any layer")
+    parser.add_argument("--shadow-layers", nargs="+", default=["M2", "M3"], help="the routed nets' layers")
+    parser.add_argument("--shadow-margin", type=int, default=400, help="units round each shape of those nets")
     args = parser.parse_args()
     try:
         if args.action == "hold":

@@ -1,10 +1,12 @@
-# RELEASE 1.3, HOLD ECO TRIAL: THE LAST HOLD LOSSES AGAINST RELEASE 1.1, MENDED ON THE ROUTED DATABASE
+# RELEASE 1.3, HOLD STEP: THE LAST HOLD LOSSES AGAINST RELEASE 1.1, MENDED ON THE ROUTED DATABASE
 # The tie wires of the spares change the extracted context of some clock leaves, and in sign-off's extraction a
 # few narrow hold paths behind those leaves lose a hundredth of a ps or two against release 1.1. This step reads
-# the endpoints that sign-off's hold comparison lists (flow/txd/spare_hold_targets.tsv, written by
-# scripts/hold_targets.py) and gives each back more than it lost, by a higher Vt on a cell already on its
-# path: a combinational cell, delay cells first, or where the path has none the launching register. No cell is
-# added, moved or resized, and no wire changes; only the swapped cells' implant layers differ in the GDS.
+# the endpoints that sign-off's hold comparison of the layout before it lists (flow/txd/spare_hold_targets.tsv,
+# written by scripts/hold_targets.py through make spare-hold-targets) and gives each back more than it lost, by
+# a higher Vt on a cell already on its path: a combinational cell, delay cells first, then the launching
+# register, and last the capturing one. No cell is added, moved or resized, and no wire changes; only the
+# swapped cells' implant layers differ in the GDS. An endpoint whose path leaves no such cell is mended at the
+# cause instead: its capture clock net is kept clear of the tie wires (flow/txd/spare_shadow_nets.txt).
 #
 # Environment: SPARE_HOLD_TARGETS (the list), SPARE_HOLD_OUT (the folder under the build to write the layout to),
 # FLOW_VTS as for the flow.
@@ -87,7 +89,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {![llength $targets]} {
-  error "spare hold: $::env(SPARE_HOLD_TARGETS) lists no endpoint"
+  puts "spare hold: $::env(SPARE_HOLD_TARGETS) lists no endpoint; the layout is written unchanged"
 }
 puts "spare hold: [llength $targets] endpoints to mend"
 
@@ -130,6 +132,11 @@ foreach target $targets {
   if {$launch ne ""} {
     lappend candidates $launch
   }
+  # Last, the capturing register itself, whose higher Vt moves its hold check; its own other inputs are watched
+  set capture [get_property [get_pins $endpoint] instance]
+  if {[regexp {^((?:SDF|DFF).*_ASAP7_75t_)(L|SL)$} [get_property $capture ref_name] -> stem]} {
+    lappend candidates [list 3 [get_full_name $capture] $stem]
+  }
   set changed {}
   foreach candidate [lsort -integer -index 0 $candidates] {
     if {[pin_hold $endpoint] - $base >= $need} {
@@ -142,6 +149,13 @@ foreach target $targets {
     foreach pin [neighbours $inst] {
       if {$pin ne $endpoint} {
         lappend watched $pin [pin_hold $pin]
+      }
+    }
+    if {$order == 3} {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_full_name $pin] ne $endpoint} {
+          lappend watched [get_full_name $pin] [pin_hold [get_full_name $pin]]
+        }
       }
     }
     set setups {}
