@@ -62,4 +62,4 @@ txd-spare,power_mw,97.1397
 txd-spare,setup_slack_ns,0.012498
 txd-spare,synth_cells,82476
 txd-spare,timed_endpoints,111278
-txd-spare,wire_length_um,873619
+txd-spare,wire_length_um,873645

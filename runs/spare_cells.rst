@@ -427,22 +427,123 @@ neighbour changes it even beyond the coupling reach. The loss is listed as
 the own row ``spare_hold_*_FF`` of ``signoff/pending``; the
 ``make spare-hold-compare`` target holds it to that row.
 
-A hold ECO by Vt swaps on the routed database, outside the release
-(``make spare-hold-trial``, ``flow/txd/spare_hold.tcl``, on the list that
-``scripts/hold_targets.py`` wrote from the two sign-off runs,
-``flow/txd/spare_hold_targets.tsv``), gave ten of the twelve their loss back
-and more by ten swaps on their paths. It left two, each fed straight from a
-register's output with no cell between: ``current_block[309]`` from
-``u_fe.g_group[3].stored_weights[11]``, whose RVT flavour cost hold at
-registers on its clock leaf in the flow's reading, and ``texel[13]`` from
-``g_group[1].g_lane[0].u_lane.stage2_pair[19]``, whose LVT or RVT flavour
-cost setup on a path under 20 ps. In the flow's reading, ``current_block[309]``
-would take 1.84 ps more with its own register in RVT, at 695 ps of setup on
-its D; ``texel[13]``'s own register in RVT leaves its D 7.2 ps of setup at
-SS in the flow's reading (15.0 before). Neither was taken, and the trial's
-layout was not signed off. The plain fix for those two is a delay from a
-spare gate wired into the scan input by metal, which the stage does not do
-yet.
+A hold ECO by Vt swaps on the routed database, outside the release at
+that commit (``flow/txd/spare_hold.tcl``, on the list that
+``scripts/hold_targets.py`` wrote from the two sign-off runs), gave ten of
+the twelve their loss back and more by ten swaps on their paths. It left
+two, each fed straight from a register's output with no cell between:
+``current_block[309]`` from ``u_fe.g_group[3].stored_weights[11]``, whose
+RVT flavour cost hold at registers on its clock leaf in the flow's reading,
+and ``texel[13]`` from ``g_group[1].g_lane[0].u_lane.stage2_pair[19]``,
+whose LVT or RVT flavour cost setup on a path under 20 ps. That trial's
+layout was not signed off.
+
+Both were timed in a session of one corner on sign-off's FF extraction of
+release 1.2 and of this layout, with sign-off's constraints (the flat
+figures run about 8 ps above sign-off's own, which adds the constraints'
+own procedures; the differences are what is read). Only the capture clock
+moved: the gated clock of ``g_group[1].g_lane[0]``'s texel registers (net
+``g_group[1].g_lane[0].u_lane._00505_``, from the ``u_stage3_gate`` clock
+gate) carried 9.2384 fF against 9.1911, and the capture came 0.026 ps
+later; a ``spare_g33_lo`` wire ran on Metal2 under its Metal4 wire for
+1.6 um. The leaf of ``current_block[309]``
+(``clknet_leaf_19_g_group_0__u_buffer__1583_``) carried 0.018 fF more. In
+sign-off's SPEF the added capacitance sits on the nets' ground capacitance,
+with a coupling entry of 0 to the tie net: the rules' tables give a wire's
+capacitance to ground by its neighbours beside, over and under it, so a
+tie wire two layers below a clock wire changes that wire's context. 580
+of the 1,729 clock-tree nets named ``clknet_*`` changed their total
+capacitance against 1.2, by -0.010 to +0.047 fF.
+
+Keeping every tie wire off every clock wire within two layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tried by hand on the release layout's placement, not taken:
+
+- Routing blockages on Metal2 and Metal3 over and under every clock shape
+  on Metal1 to Metal5 within 3 um of a group (151,174 blockages): the tie
+  nets' global routing overflowed 534 edges and detailed routing ended with
+  855 violations round the blockages, the spares standing where they were.
+- Rows closed to spares under every clock wire on Metal2 to Metal4 as well:
+  58% of the row length (62,483 of 107,260 um) was closed against 43%
+  before, and ``spare_cells.tcl`` stopped at ``no room for spare_g07 flop
+  within 32.0 um of its group's centre``; with Metal2 and Metal3 alone 53%,
+  and the same stop.
+
+The clock nets kept clear and the hold step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both stages are in ``flow/spare.mk`` since: ``make spare-unmended`` places
+and routes the spares into ``build/spare/unmended``, and ``make
+spare-layout`` runs the hold step on it into ``build/spare/layout``, each
+with its own stamp. The two capture clock nets above are listed in
+``flow/txd/spare_shadow_nets.txt``; every shape of theirs, on whatever
+layer, becomes a routing blockage on Metal2 and Metal3 grown by 0.4 um in
+the scratch DEF (``flow/txd/held_wires.py --shadow-nets``). ``make
+spare-hold-targets`` runs sign-off's ``--only slack`` on the unmended layout
+and writes ``flow/txd/spare_hold_targets.tsv``, which names that layout's
+DEF; the hold step stops on another.
+
+``spare_dev10`` (clean build, commit ``1dbed2f`` with the change): the list
+named the Metal4 net ``clknet_leaf_1_g_group_0__g_lane_0__u_lane__00505_``,
+which had the same 0.047 fF rise in the SPEF comparison as the gate's own
+output net, and not that net. The stage routed clean at the third routing
+(final DEF ``64598145a6664417...``). Sign-off's ``--only slack`` passed,
+setup +12.5 ps, hold +0.64 ps; against 1.1 at FF, six endpoints under 10 ps
+lost more than 0.01 ps in each mode, ``texel[13]`` still among them (0.03
+ps), ``current_block[309]`` no longer, and one at TT
+(``g_group[0].u_buffer.next_block[46]``, 0.01 ps from 9.97). The gate's
+output net still carried 9.2384 fF: the list held the wrong net.
+
+``spare_dev11``: the list names ``g_group[1].g_lane[0].u_lane._00505_``
+(names are read without the DEF's escapes). The stage routed clean at the
+fourth routing (1,012 cells, 46 RVT swaps for input hold, flow setup
+11.45 ps, hold 2.10 ps; unmended DEF ``3b8d031fa6338118...``). Sign-off's
+``--only slack`` on the unmended layout passed; against 1.1, TT and SS PASS
+in both modes, and at FF six endpoints lost 0.010 to 0.013 ps in each mode:
+``g_group[0].u_buffer.next_block[123]`` and ``[379]`` at D,
+``g_group[1].g_lane[1].u_lane.stage1_endpoints[148]`` at SI,
+``u_fe.u_header.weight_range[9]`` at D and ``u_tag.g_tag[13].tag[0]`` and
+``tag[14]`` at SI. ``texel[13]`` and ``current_block[309]`` were no longer
+among them. The hold step took the six from that list and swapped six
+cells to RVT, each endpoint gaining 1.94 to 8.40 ps in the flow's reading:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Lost (ps)
+     - Gain in the flow (ps)
+     - Cell to RVT
+   * - ``g_group[0].u_buffer.next_block[123]`` D
+     - 0.011
+     - 1.942
+     - ``u_fe._4541_`` (INVx1)
+   * - ``g_group[0].u_buffer.next_block[379]`` D
+     - 0.010
+     - 1.945
+     - ``u_fe._4716_`` (INVx1)
+   * - ``g_group[1].g_lane[1].u_lane.stage1_endpoints[148]`` SI
+     - 0.012
+     - 8.403
+     - ``g_group[1].u_buffer.current_block[575]`` (launching SDFHx1)
+   * - ``u_fe.u_header.weight_range[9]`` D
+     - 0.013
+     - 3.016
+     - ``u_fe.u_header._2832_`` (INVx1)
+   * - ``u_tag.g_tag[13].tag[0]`` SI
+     - 0.013
+     - 8.131
+     - ``u_tag.g_tag[5].tag[0]`` (launching SDFHx1)
+   * - ``u_tag.g_tag[13].tag[14]`` SI
+     - 0.013
+     - 8.304
+     - ``u_tag.g_tag[21].tag[16]`` (launching SDFHx1)
+
+The flow's setup (11.45 ps), hold (2.10 ps) and tag loop (44.93 ps) did
+not move. Final DEF ``f97bbdb4a77aa53e...``.
+
+SIGNOFF_FINAL_PLACEHOLDER
 
 Own checks
 ----------
