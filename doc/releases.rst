@@ -172,17 +172,21 @@ Release 1.3
 -----------
 
 **Release 1.3** is release 1.2 with 92 groups of spare cells in its
-whitespace, for later fixes by metal alone, and with the narrow input hold
-of release 1.1 given back (``doc/plan.rst``, Spare cells). Each group holds
+whitespace, for later fixes by metal alone, and with the hold of release
+1.1 given back, its narrow input hold paths among it (``doc/plan.rst``,
+Spare cells). Each group holds
 two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an AO22 as a 2:1 mux, a
 BUFx4 and a scan flop, all RVT, with a TIEHI and a TIELO of its own: 828
 spares and 184 ties, and every standard cell lies within 17.3 um of a group
 (the plan's limit is 24 um). No released cell moves, no released wire
 changes: the tie nets are routed among the released wires held as they are,
-fill is taken out under the spares and put back round them, and 46 cells
-already on the narrow input hold paths take RVT. ``make spare-layout``
-builds it from the 1.2 database into ``build/spare/`` (two runs wrote the
-same final DEF, ``0a43eefd29cd3277...``), ``make spare-views`` writes its
+fill is taken out under the spares and put back round them, 46 cells
+already on the narrow input hold paths take RVT, two capture clock nets are
+kept clear of the tie wires, and six cells on the paths of the last hold
+losses take RVT. ``make spare-layout`` builds it from the 1.2 database into
+``build/spare/`` in two stages, ``make spare-unmended`` and the hold step
+(two runs wrote the same final DEF, ``f97bbdb4a77aa53e...``), ``make
+spare-views`` writes its
 views to ``build/spare/views/``, and ``make spare-signoff`` runs its
 sign-off (``signoff/txd_spare.toml``) and own checks, ``make spare-check``
 (the spare plan, seen to fail on a spare with an open input) and ``make
@@ -194,15 +198,19 @@ spares, the views, the leakage and how a metal-only change is made.
          grid over the arm of the L above the bank row and the strip along
          the south edge
 
-Its verdict is sign-off's ``--release`` run ``spare13_release_clean`` on a
-checkout of commit ``3e07516`` whose build folder began empty
-(``runs/spare_cells.rst``, The release run). The 12 input endpoints of
-release 1.2's miss stand 2.7 to 7.2 ps above their 1.1 hold at FF. One own
-check is a listed miss: 12 other endpoints under 10 ps of hold at FF lose
-0.010 to 0.025 ps against release 1.1 (``signoff/pending``,
-``spare_hold_*_FF``), since the tie wires change the extracted load of their
-clock leaves. The 1.3 column below is that run and the own checks on the
-same build.
+Its verdict is sign-off's ``--release`` run ``spare13_release_mended``:
+SIGNOFF PASS, 30 checks, on a clone whose build folder began empty at
+``1dbed2f`` and was brought forward to ``1aec011`` before the spare stages
+and to ``3d35404`` (one record row) before the run, every stage before then
+reporting its inputs unchanged (``runs/spare_cells.rst``, The release run
+of the mended layout). The 12 input endpoints of release 1.2's miss stand
+2.7 to 7.2 ps above their 1.1 hold at FF, and no endpoint under 10 ps of
+hold at FF, TT or SS loses more than 0.01 ps against 1.1. An earlier 1.3
+layout (``0a43eefd...``, run ``spare13_release_clean`` on ``3e07516``) also
+passed sign-off but left 12 endpoints up to 0.025 ps short of their 1.1
+hold, where the tie wires changed the extracted load of their clock nets;
+it is not released. The 1.3 column below is the mended layout: the release
+run, and the own checks on a build of the same layout.
 
 Figures by release
 ------------------
@@ -220,15 +228,17 @@ Figures by release
      - \-
      - 207, 0, 0, 0 (goals: at most 800 added, none moved)
      - 0, 0, 55,137, 0 (goals: none added, removed or moved)
-     - 1,012, 0, 46, 0 (goals: at most 1,012 added, none removed or moved)
+     - 1,012, 0, 52, 0 (goals: at most 1,012 added, none removed or moved)
      - sign-off ``frozen``, ``goals``
    * - Cells swapped: SLVT to LVT, SLVT to RVT, LVT to RVT
      - \-
      - \-
      - 6,154, 2,072, 46,911 (3,561 of them registers)
-     - 0, 0, 46 (for input hold; none a register)
+     - 0, 0, 52 (46 for input hold, none a register; 6 in the hold step,
+       three of them registers)
      - ``build/power/recovery/reports/swaps.tsv``,
-       ``build/spare/finish/reports/hold_swaps.tsv``
+       ``build/spare/finish/reports/hold_swaps.tsv``,
+       ``build/spare/hold/reports/hold_swaps.tsv``
    * - Cells by flavour: SLVT, LVT, RVT
      - 13.8%, 86.2%, 0
      - 13.8%, 86.2%, 0
@@ -277,7 +287,7 @@ Figures by release
      - \-
      - 2,160.7 and 286.8
      - 1,296.2 and 166.1 (60.0% and 57.9% of 1.1; target 60%)
-     - 1,297.3 and 166.1, spares 1.23 and 0.09 (limit 1,309 at SS)
+     - 1,297.2 and 166.1, spares 1.23 and 0.09 (limit 1,309 at SS)
      - ``make power-leakage``, ``spare-leakage``
    * - Banks' leakage, every corner (uW, typical view, estimate)
      - 2,062.4
@@ -307,8 +317,8 @@ Figures by release
        ``power-equiv``, ``spare-equiv``
 
 Nothing stays open for releases 1.0.1 and 1.1 in ``signoff/pending``, for
-release 1.2 only the own row ``power_hold_*_FF``, and for release 1.3 only
-the own row ``spare_hold_*_FF``. Five mutants
+release 1.2 only the own row ``power_hold_*_FF``, and none for release
+1.3. Five mutants
 survive the patched bench, all in logic that the ECO does not change; each is
 worked through to the ports in ``runs/eco_invalidate.rst`` (Surviving
 mutants), and none changes an output there.

@@ -42,3 +42,4 @@ spare13,spare,11.4,0.0,2.1,,0,21070.9,patched RTL 82545 cells,"ties and spares c
 spare13_release_clean,signoff,12.5,0.0,0.6,,0,21070.9,patched RTL 82545 cells,"--release run on the clean build of 3e07516 (final DEF 0a43eefd...): SIGNOFF PASS (30 checks); 1012 added, 0 removed or moved, 46 resized, 184 nets routed (the ties); 97.14 mW, leakage 2.2285 mW; IR 1.67%; spare_cells.rst"
 spare_dev10,spare,11.4,0.0,2.1,,0,21070.9,patched RTL 82545 cells,"tie nets kept 0.4 um from two listed clock nets (one of them the wrong net): routed clean at the third routing, DEF 64598145...; sign-off setup +12.5 ps, hold +0.64 ps; hold against 1.1: 6 endpoints lose up to 0.03 ps at FF, texel[13] still; spare_cells.rst"
 spare_dev11,spare,11.4,0.0,2.1,,0,21070.9,patched RTL 82545 cells,"the gated clock of g_group[1].g_lane[0] and the leaf of current_block[309] kept clear: unmended DEF 3b8d031f..., 6 endpoints lose 0.010 to 0.013 ps at FF; hold step 6 RVT swaps, final DEF f97bbdb4...; sign-off --only slack setup +12.5 ps, hold +0.64 ps, hold against 1.1 PASS at FF, TT, SS; frozen PASS; spare_cells.rst"
+spare13_release_mended,signoff,12.5,0.0,0.6,,0,21070.9,patched RTL 82545 cells,"--release run on a clone whose build began empty at 1dbed2f, brought to 1aec011 before the spare stages and 3d35404 before the run (final DEF f97bbdb4..., unmended 3b8d031f..., both as on the other build): SIGNOFF PASS (30 checks); 1012 added, 0 removed or moved, 52 resized, 184 nets routed (the ties); 97.14 mW, leakage 2.2285 mW; IR 1.67%; hold against 1.1 PASS at FF, TT, SS; spare_cells.rst"

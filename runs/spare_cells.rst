@@ -8,6 +8,12 @@ whitespace and the narrow input hold paths of release 1.1 given back
 off. This record holds the stage's runs in the order they were made, what
 each showed, and the verdict.
 
+The first layout signed off (final DEF ``0a43eefd29cd3277...``, run
+``spare13_release_clean`` below) left 12 endpoints short of their 1.1 hold
+by up to 0.025 ps. The layout now released is the mended one (final DEF
+``f97bbdb4a77aa53e...``, run ``spare13_release_mended``, The release run of
+the mended layout), whose own checks are under Own checks.
+
 Development runs
 ----------------
 
@@ -262,7 +268,8 @@ Metal4), which the clearance does not forbid.
 Sign-off of release 1.3
 -----------------------
 
-On the release layout in the clean build, each run in a folder of its own:
+On the first release layout (``0a43eefd...``) in the clean build, each run
+in a folder of its own:
 
 - ``--only drc`` on the first GDS of that layout (``spare_drc``): PASS, 3 of
   3 items, 1,120 s, 82 of the die's 408 windows.
@@ -543,18 +550,86 @@ cells to RVT, each endpoint gaining 1.94 to 8.40 ps in the flow's reading:
 The flow's setup (11.45 ps), hold (2.10 ps) and tag loop (44.93 ps) did
 not move. Final DEF ``f97bbdb4a77aa53e...``.
 
-SIGNOFF_FINAL_PLACEHOLDER
+The release run of the mended layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new clone of commit ``1dbed2f`` with an empty build folder built
+releases 1.0, 1.1 and 1.2 (``make power-layout``: final DEFs
+``21778e8e...``, ``d0a34489...`` and ``fac635da...``, as before). It was
+brought forward to ``1aec011`` before the spare stages, and ``make
+spare-layout spare-views`` wrote the unmended DEF ``3b8d031fa6338118...``
+and the final DEF ``f97bbdb4a77aa53e...`` (GDS ``56cfee00b7e3de76...``),
+the same as ``spare_dev11`` on the other build: two runs, one DEF. The
+``--record`` run on that other build changed one row of
+``runs/signoff.csv`` (``wire_length_um`` 873,645), committed as ``3d35404``;
+the clone was brought forward to it, every stage reporting its inputs
+unchanged, and ``signoff run signoff/txd_spare.toml --release -j 4`` ran
+there (run ``spare13_release_mended``, 62 minutes):
+
+.. code-block:: text
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 57 s
+  PASS  grid         7 of 7 items passed, 76 s
+  PASS  size         2 of 2 items passed, 78 s
+  PASS  structure    6 of 6 items passed, 108 s
+  PASS  design       14 of 14 items passed, 187 s
+  PASS  frozen       8 of 8 items passed, 435 s
+  PASS  lvs          7 of 7 items passed, 609 s
+  PASS  equiv        6 of 6 items passed, 759 s
+  PASS  crossings    9 of 9 items passed, 768 s
+  PASS  macros       7 of 7 items passed, 949 s
+  PASS  bench        16 of 16 items passed, 1244 s
+  PASS  parasitics   3 of 3 items passed, 1520 s
+  PASS  electrical   13 of 13 items passed, 1521 s
+  PASS  slack        36 of 36 items passed, 1525 s
+  PASS  corners      11 of 11 items passed, 1525 s
+  PASS  routing      6 of 6 items passed, 1656 s
+  PASS  coverage     3 of 3 items passed, 1692 s
+  PASS  power        4 of 4 items passed, 2805 s
+  PASS  gatesim      24 of 24 items passed, 3084 s
+  PASS  ir           2 of 2 items passed, 3086 s
+  PASS  exceptions   3 of 3 items passed, 3145 s
+  PASS  constrained  19 of 19 items passed, 3146 s
+  PASS  clocks       16 of 16 items passed, 3146 s
+  PASS  sdc          23 of 23 items passed, 3147 s
+  PASS  rtl          7 of 7 items passed, 3258 s
+  PASS  drc          3 of 3 items passed, 3345 s
+  PASS  mutants      2 of 2 items passed, 3697 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS txd-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: ``cells_added`` 1,012 (goal at most 1,012), ``cells_removed``
+0, ``cells_moved`` 0, ``cells_resized`` 52 (the 46 cells of the input hold
+step and the six of the hold step), ``nets_rerouted`` 184, the tie nets
+alone; setup +12.5 ps func and +33.6 ps shift at SS, hold +0.64 ps at FF,
++6.0 at TT, +12.8 at SS; power 97.14 mW (goal at most 97.20), leakage
+2.2285 mW (goal at most 2.235); IR drop 1.67% (11.7 mV); 0 DRC and router
+violations; mutants 90% (control 90%), lines 99.7%, branches 99.4%. The
+``[frozen]`` items passed against the 1.2 final DEF with the spares and
+the 52 swapped cells named under ``except``.
+
 
 Own checks
 ----------
 
-``make -k -o spare-layout -o spare-views -o spare-signoff-run spare-signoff``
-ran every own check in one call on the clean build at commit ``3e07516``,
-beside the release run, with the record run's folder ``txd-spare`` standing
-in for the whole run where a check reads sign-off's timing or power (the
-same layout). ``make spare-view-compare`` wrote the views again on the way.
-Three checks failed there and were run again at a later commit, as the
-table says.
+``make -k -o spare-layout -o spare-unmended -o spare-views -o
+spare-signoff-run spare-signoff`` ran every own check in one call on the
+other build of the mended layout (final DEF ``f97bbdb4a77aa53e...``, the
+same as the release clone's) at commit ``3d35404``, beside the release run,
+with the record run's folder ``txd-spare`` standing in for the whole run
+where a check reads sign-off's timing or power. It ended ``release 1.3
+sign-off command and own checks passed``, with no make error. ``make
+spare-route-gate`` ran after it on the same build. On the first layout
+(``0a43eefd...``, commit ``3e07516``) three checks had failed on the spare
+flops and were mended (scan shift since ``5ccf23b``, floorplan since
+``312c1d0``, route gate since ``1e44505``), and the hold comparison failed
+at FF; those results are superseded by this table.
 
 .. list-table::
    :header-rows: 1
@@ -577,61 +652,47 @@ table says.
        at SS inputs 20.4 and 20.4 ps, outputs 35.5 and 35.5; hold at FF
        inputs 6.4 and 6.4, outputs 31.3 and 31.3, in both modes
    * - ``spare-view-compare``
-     - PASS, 0 faults
+     - PASS, 0 faults over 11,124 figures
    * - ``spare-abstract-check``
      - PASS, 0 faults
    * - ``spare-vt-share``
-     - PASS, SLVT 4.63% of the cells, spares counted (limit 28%)
+     - PASS, SLVT 4.63% of the cells (LVT 40.59%, RVT 54.78%), spares
+       counted (limit 28%)
    * - ``spare-insertion``
      - PASS: every clock's insertion at every corner and mode within 0.0 ps
        of release 1.2's (limit 1 ps); worst clock-path slew 71.5 ps at SS
    * - ``spare-clock-spread``
      - PASS (target ended without error): registers spread 73.0 ps at SS,
-       all sinks 166.6 ps, of which 93.5 ps the banks clocked ahead
+       all sinks 166.6 ps
    * - ``spare-scan-shift``
-     - FAIL at ``3e07516``: 17 chains shifted with 0 wrong bits and the ring
-       reset capture left 35 flops at their reset values, but the 92 spare
-       flops counted as scan flops off the chains. The check sets spare
-       flops apart since ``5ccf23b``, and fails on any other flop off the
-       chains; run again there on the same layout: PASS, 0 scan flops on no
-       chain, 92 spare flops apart, 17 chains with 0 wrong bits
+     - PASS: 17 chains shifted with 0 wrong bits, 0 scan flops on no chain,
+       92 spare flops apart; ring reset capture left 35 flops at their reset
+       values
    * - ``spare-xcheck``
      - PASS
    * - ``spare-floorplan-check``
-     - FAIL at ``3e07516``: the scan item counted the 92 spare flops among
-       those that must be on chains. The check counts them apart since
-       ``312c1d0``, and a chain through a spare flop still fails it; run
-       again at ``5ccf23b`` on the same layout: PASS, 17 chains, 21,817
-       flops, 92 spare flops apart, regions 72.6 to 73.7% (limit 75%)
+     - PASS: regions 72.6 to 73.7% (limit 75%), 17 chains, the 92 spare
+       flops apart
    * - ``spare-equiv``
      - PASS: the final netlist EQUIVALENT to the synthesis of the patched
        RTL (strict, registers paired), that synthesis EQUIVALENT to the
-       patched RTL, and the planted fault (an AND3 made an OR3) found,
-       exit 1
+       patched RTL, and the planted fault found, exit 1
    * - ``power-corner-runs``, ``spare-corner-runs``
      - PASS: sign-off's power check of 1.1 at TT and SS, of 1.2 at SS, FF
        and TT, and of 1.3 at SS and FF, and sign-off's ``--only slack`` of
        1.1, each in a folder of its own
    * - ``spare-leakage``
      - PASS: standard cells at TT 166.14 uW, 100.04% of 1.2's 166.07; at SS
-       1,297.26 uW, 100.08% of 1.2's 1,296.21, within the limit of
-       1,309 uW; the spares 0.09 and 1.23 uW
-   * - ``spare-route-gate`` (``make spare-ci``, outside ``spare-signoff``)
-     - FAIL at ``4799d7a``: it read the scratch session's router report,
-       which counts 751,331 clashes of the held wires among themselves (the
-       clock wires widened over their neighbours), and counted the 92 spare
-       flops' clock pins, tied low by the plan, as unclocked. Since
-       ``1e44505`` it reads the router's rule check round each group on the
-       spliced layout and sets apart a block of unclocked pins that are all
-       spare flops' clock pins; run again on the same layout: PASS, 0
-       violations, 0 lines from check_setup beside the 92 spare clock pins,
-       setup 11.4 ps and hold 2.1 ps in the flow's reading. The 1.1 route
-       gate passes with the changed script as before.
+       1,297.17 uW, 100.07% of 1.2's 1,296.21, within the limit of
+       1,309 uW; at FF 100.58 uW; the spares 0.09 uW at TT and 1.23 at SS
    * - ``spare-hold-compare``
-     - FAIL at FF in both modes, 12 endpoints (Hold against release 1.1);
-       TT and SS PASS. Held to the own row ``spare_hold_*_FF`` since
-       ``cc5b12a``: run again at ``5ccf23b``, PENDING at FF in both modes
-       (listed as ``spare_hold_*_FF``), PASS at TT and SS
+     - PASS at FF, TT and SS in both modes: worst hold 0.64, 6.00 and 12.79
+       ps against 0.63, 5.88 and 12.63 in 1.1, and no endpoint under 10 ps
+       of hold in 1.1 lost more than 0.01 ps; the 12 input endpoints of
+       ``power_hold_*_FF`` stand 2.7 to 7.2 ps above their 1.1 hold
+   * - ``spare-route-gate`` (``make spare-ci``, outside ``spare-signoff``)
+     - PASS: the router's rule check round each group 0 violations, no
+       unmatched constraint, illegal macro or unconnected supply
 
 What went unchecked
 -------------------
@@ -645,8 +706,12 @@ What went unchecked
 - Fill is not named under ``[frozen]`` ``except``: the fill taken out under
   the spares and the ``SPAREFILL_`` cells put back are not counted by
   ``cells_added`` or ``cells_removed``, nor judged by ``placement``.
-- The hold ECO trial's layout was not signed off, and two of the twelve
-  endpoints need a metal-only fix that the stage does not make.
+- The hold step mends only endpoints under 10 ps of hold that sign-off's
+  comparison lists; the 14,399 endpoints at FF that lose more than 0.01 ps
+  from a wider margin are counted by ``make spare-hold-compare`` and not
+  mended. Only the two listed clock nets are kept clear of the tie wires:
+  the other 1,727 clock-tree nets may still change their extracted load,
+  which ``spare-insertion`` bounds (no move at 0.1 ps resolution).
 - ``nets_rerouted`` is 184, the tie nets; that no released wire moved rests
   on the splice's byte-for-byte comparison of the released nets and on
   ``[frozen]`` netlist and placement, since ``[frozen]`` was not asked to
@@ -656,17 +721,26 @@ What went unchecked
 - The clock nets' spacing rule was emulated by widening their shapes in the
   scratch DEF; the router's own check round each group and sign-off's drc
   are what show it was kept.
-- Tie wires still cross clock wires on the next layer in 1,082 places; their
-  effect on the clock tree is in the hold comparison above and in
-  ``spare-insertion`` (no move at 0.1 ps resolution), not measured apart.
+- Tie wires still cross clock wires on the next layer in 1,101 places
+  (``scripts/tie_clearance.py`` on the unmended DEF: 417 Metal2 ties over
+  Metal3 clock wires, 138 Metal3 under Metal2, 546 Metal3 under Metal4);
+  their effect on the clock tree is in the hold comparison and in
+  ``spare-insertion``, not measured apart.
 - A metal-only change wired from the spares (``doc/integration.rst``,
   Metal-only changes) has not been made and signed off on this layout.
 
 CI
 --
 
-``.ci/run`` with an empty home folder on a new clone of commit ``d6edd7b``
-ended ``CI EXIT 0`` in 34 minutes: model self-test, bench with mutants and
-coverage, the flow at full size, early sign-off, the floorplan and route
-gates, equivalence, and release 1.1's bench and stage. It runs neither the
-1.2 recovery nor the 1.3 spare stage, which ``make signoff-all`` covers.
+``.ci/run`` with an empty home folder on a new clone of commit ``3d35404``
+ended ``CI EXIT 0`` after 1,917 s (32 minutes): model self-test, bench with
+mutants and coverage, the flow at full size, early sign-off, the floorplan
+and route gates, equivalence, and release 1.1's bench and stage. A first
+try on the same clone, started with the whole environment cleared rather
+than only the home folder, stopped at synthesis after 386 s on the
+machine's unset ``FLOW_HOME``, which the flow takes from the machine. CI
+runs neither the 1.2 recovery nor the 1.3 spare stages, which ``make
+signoff-all`` covers.
+
+An earlier run of ``.ci/run`` on commit ``d6edd7b`` (the first 1.3 layout)
+ended ``CI EXIT 0`` in 34 minutes.
