@@ -210,7 +210,8 @@ layout (``0a43eefd...``, run ``spare13_release_clean`` on ``3e07516``) also
 passed sign-off but left 12 endpoints up to 0.025 ps short of their 1.1
 hold, where the tie wires changed the extracted load of their clock nets;
 it is not released. The 1.3 column below is the mended layout: the release
-run, and the own checks on a build of the same layout.
+run, and the own checks on the same build and on another build of the
+same layout.
 
 Figures by release
 ------------------

@@ -625,7 +625,14 @@ same as the release clone's) at commit ``3d35404``, beside the release run,
 with the record run's folder ``txd-spare`` standing in for the whole run
 where a check reads sign-off's timing or power. It ended ``release 1.3
 sign-off command and own checks passed``, with no make error. ``make
-spare-route-gate`` ran after it on the same build. On the first layout
+spare-route-gate`` ran after it on the same build. The same call, then
+``make spare-route-gate``, ran again on the release clone's own build at
+commit ``54547d4`` (documents only since ``3d35404``), with the
+``--release`` run's folder standing in for the whole run: ``release 1.3
+sign-off command and own checks passed``, make exit 0, route gate PASS,
+with the same figures as in the table (tag loop +49.5 ps, SLVT 4.63%,
+standard-cell leakage at SS 1,297.17 uW, hold comparison PASS). On the first
+layout
 (``0a43eefd...``, commit ``3e07516``) three checks had failed on the spare
 flops and were mended (scan shift since ``5ccf23b``, floorplan since
 ``312c1d0``, route gate since ``1e44505``), and the hold comparison failed
