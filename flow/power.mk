@@ -1,6 +1,3 @@
-# RELEASE 1.2: LEAKAGE RECOVERY ON THE ROUTED 1.1 LAYOUT
-# Cells of the 1.1 layout are swapped in place for flavours of higher Vt. The netlist, sources and bench are
-# those of release 1.1.
 POWER_BUILD ?= $(CURDIR)/build/power
 POWER_LAYOUT = $(POWER_BUILD)/layout
 POWER_CONFIG := signoff/txd_power.toml

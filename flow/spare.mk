@@ -1,6 +1,3 @@
-# RELEASE 1.3: SPARE CELLS IN THE ROUTED 1.2 LAYOUT, AND THE NARROW INPUT HOLD OF 1.1 RESTORED
-# Spare groups go into the whitespace of the 1.2 layout, their tie nets are routed, and cells already on the
-# narrow input hold paths take a higher Vt. The netlist, sources and bench are those of release 1.1.
 SPARE_BUILD ?= $(CURDIR)/build/spare
 SPARE_LAYOUT = $(SPARE_BUILD)/layout
 SPARE_CONFIG := signoff/txd_spare.toml
@@ -18,8 +15,9 @@ SPARE_CORE_MARGIN_UM = 1.08
 # port_extract DEF, SPEF: the layout extracted as sign-off extracts it, for the port reads
 port_extract = PORT_DEF=$(1) PORT_SPEF_OUT=$(2) FLOW_VTS="$(SPARE_VTS)" $(TIMER_RUN) flow/txd/port_extract.tcl \
 	> $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
-# port_read DEF, SPEF, CORNER, MODE, OUT, FLAVOURS: one session of one corner on a layout's port paths, in
-# sign-off's timer
+# port_read DEF, SPEF, CORNER, MODE, OUT, FLAVOURS: one session of one corner on a layout's port paths. It runs in
+# sign-off's timer, because the layout tool takes a reference register's early arrival for an output's delay
+# where sign-off takes the late one.
 port_read = PORT_DEF=$(1) PORT_SPEF=$(2) PORT_CORNER=$(3) PORT_MODE=$(4) PORT_OUT=$(5) FLOW_VTS="$(6)" \
 	$(TIMER_RUN) flow/txd/port_timing.tcl > $(basename $(5)).log 2>&1 || { tail -5 $(basename $(5)).log; exit 1; }
 

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Hold slack of two sign-off runs of one layout's netlist, endpoint by endpoint.
-
---before and --after are the timing folders of two sign-off runs; MODE/CORNER/sta.tsv rows 'slack min' are read
-for every mode and corner given. The check fails when the worst hold of a mode and corner is lower after than
-before, when an endpoint under --guard ps of hold before lost more than --tolerance ps, or when an endpoint is
-missing from either run. Every endpoint that lost hold is counted and the largest losses are printed.
-"""
 import argparse
 import os
 import sys
@@ -39,13 +32,14 @@ def read_hold(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Hold slack of two sign-off runs of one netlist, compared endpoint "
+                                                 "by endpoint.")
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["FF", "TT", "SS"])
-    parser.add_argument("--guard", type=float, default=10.0)
-    parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--guard", type=float, default=10.0, help="ps of hold before, under which a loss fails")
+    parser.add_argument("--tolerance", type=float, default=0.01, help="ps that an endpoint may lose")
     parser.add_argument("--count", type=int, default=5)
     args = parser.parse_args()
 

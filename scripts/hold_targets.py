@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""The endpoints whose hold a layout lost against a release, for the hold ECO of flow/txd/spare_hold.tcl.
-
---before and --after are the timing folders of two sign-off runs, read as scripts/hold_compare.py reads them:
-MODE/CORNER/sta.tsv rows 'slack min', for each mode and corner given. An endpoint under --guard ps of hold
-before that lost more than --tolerance ps in any mode and corner is written once, with its largest loss:
-endpoint, corner, mode, hold before (ps), loss (ps). The output says which runs it came from.
-"""
 import argparse
 import os
 import sys
@@ -14,13 +7,14 @@ import hold_compare
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Endpoints whose hold a layout lost against a release, for the hold "
+                                                 "step of flow/txd/spare_hold.tcl.")
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["FF", "TT", "SS"])
-    parser.add_argument("--guard", type=float, default=10.0)
-    parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--guard", type=float, default=10.0, help="ps of hold before, under which a loss counts")
+    parser.add_argument("--tolerance", type=float, default=0.01, help="ps that an endpoint may lose")
     parser.add_argument("--label", required=True, help="the runs, as the output's header names them")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()

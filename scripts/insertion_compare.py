@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Clock insertion of two layouts, from the summary lines of scripts/clock_tree.tcl, mode by mode and corner by corner.
-
-Each line 'MODE CORNER CLOCK sinks N pins N late insertion MIN MEAN MAX ps ...' of --before is matched with the
-same mode, corner and clock in --after. The check fails when the smallest, mean or largest late insertion moved
-by more than --tolerance ps, when a line is in one log only, or when a log has no such line.
-"""
 import argparse
 import re
 import sys
@@ -29,10 +23,12 @@ def read(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Clock insertion of two layouts from the logs of "
+                                                 "scripts/clock_tree.tcl, compared mode by mode and corner by corner.")
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
-    parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="ps that the smallest, mean or largest late insertion may move")
     args = parser.parse_args()
     try:
         before = read(args.before)

@@ -1,24 +1,4 @@
 #!/usr/bin/env python3
-"""The spare cells of a final DEF held to the spare plan (doc/plan.rst, Spare cells).
-
-Reads the DEF's die, rows, placement blockages, components and nets, and the LEFs' cell sizes, classes and pin
-directions. The spares are the components named spare_gNN_KIND. Each item prints PASS or FAIL:
-
-- mix: every group holds each kind of the plan once, in its master, and there are --groups groups
-- legal: each spare stands on a row's site grid in the row's orientation, inside the core (the die less
-  --core-margin), outside every placement blockage, and overlaps no other component
-- spread: each gate and tie of a group lies within --spread um (Manhattan) of the group's centre, the centre of
-  its gates and ties, and its flop within --flop-spread um
-- reach: every other standard cell lies within --reach um (Manhattan) of some group's centre; the largest
-  distance is printed for the whole block and for each unit (the first part of the instance name)
-- ties: every input of a spare is on a net that one tie cell of its own group drives and nothing outside the
-  group loads, with at most --tie-fanout inputs on a tie
-- open: no output of a spare is on a net
-- chain and clock: no spare pin is on a net of USE CLOCK or on a scan chain of the DEF, and each spare flop's
-  clock, scan input and scan enable are tied
-
-Exits 1 when an item fails or the input can't be read.
-"""
 import argparse
 import re
 import sys
@@ -137,16 +117,19 @@ def box_in_core(box, points, margin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="The spare cells of a final DEF held to the spare plan.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--flavour", default="R")
-    parser.add_argument("--reach", type=float, required=True)
-    parser.add_argument("--spread", type=float, required=True)
-    parser.add_argument("--flop-spread", type=float, required=True)
+    parser.add_argument("--reach", type=float, required=True,
+                        help="um (Manhattan) from any standard cell to the nearest group centre")
+    parser.add_argument("--spread", type=float, required=True,
+                        help="um (Manhattan) from a group's centre to each of its gates and ties")
+    parser.add_argument("--flop-spread", type=float, required=True,
+                        help="um (Manhattan) from a group's centre to its flop")
     parser.add_argument("--tie-fanout", type=int, required=True)
-    parser.add_argument("--core-margin", type=float, required=True)
+    parser.add_argument("--core-margin", type=float, required=True, help="um between the die's edge and the core")
     args = parser.parse_args()
 
     failures = []

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Draws a layout's spare groups over its standard cells and banks, as a PNG.
-
-The standard cells are grey, the banks blue, the spare cells red, and each group's bounding box, widened by
-2 um so that it shows at the picture's scale, is outlined in red.
-"""
 import argparse
 import re
 import sys
@@ -18,7 +13,8 @@ SPARE = re.compile(r"^spare_g(\d+)_")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="A layout's spare groups drawn over its standard cells and banks, "
+                                                 "as a PNG.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
@@ -57,6 +53,7 @@ def main():
         counts[layer] += 1
     if not groups:
         sys.exit("spare_picture: no spare_gNN_ cell in the DEF")
+    # Group outlines stand 2 um off their cells, to show at the picture's scale
     margin = round(2.0 * units)
     for box in groups.values():
         top.shapes(layers["groups"]).insert(box.enlarged(margin, margin))

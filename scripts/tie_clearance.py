@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""How near the spares' tie wires come to the clock tree in a routed DEF: a report, not a check.
-
-Reads the NETS section's routed wires of the clock nets (named clknet*) and of the tie nets (spare_gNN_lo and
-spare_gNN_hi), each wire taken as a rectangle of its layer's width. Prints, for each layer, how many tie wire
-pieces run beside a clock wire piece on the same layer at each spacing up to --reach nm (edge to edge, along a
-common stretch), and how many times a tie wire overlaps a clock wire on the next layer up or down.
-"""
 import argparse
 import collections
 import re
@@ -28,7 +21,8 @@ def rectangles(block):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="How near the spares' tie wires come to the clock tree in a routed "
+                                                 "DEF, as a report.")
     parser.add_argument("def_path")
     parser.add_argument("--reach", type=int, default=200, help="largest spacing reported, nm")
     args = parser.parse_args()

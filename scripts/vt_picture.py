@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the standard cells of a layout coloured by Vt flavour, as a PNG."""
 import argparse
 import sys
 
@@ -12,7 +11,7 @@ STYLES = {"outline": "#000000", "banks": "#5b7fbf", "SL": "#d01010", "L": "#e8a0
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="The standard cells of a layout coloured by Vt flavour, as a PNG.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)

@@ -1,5 +1,3 @@
-# A DEF read into a database of its own, with the flow's libraries.
-# Environment: DEF_IN, DB_OUT, and FLOW_VTS as for the flow.
 source [file join [file dirname [info script]] config.tcl]
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -1,26 +1,4 @@
 #!/usr/bin/env python3
-"""Holds every released wire while the router routes only the new nets of a layout, by way of DEF.
-
-hold: DEF -> scratch DEF. Every net of NETS whose name does not match --route moves to SPECIALNETS, with its
-    regular wiring turned into special wiring of the same shapes: each segment a path of the layer's width,
-    carried half a width past both ends as regular wiring is, each RECT a path that covers it (one unit wider
-    where its centre falls between grid points), each via at its point. With --clock-clearance, the shapes of
-    the clock nets (vias by their metal shapes) grow by the given amount on every side, so that the routed nets
-    keep that far from the clock tree and add no coupling to it; the splice keeps the real shapes. With
-    --shadow-nets, every shape of the clock nets listed in that file (vias by their metal shapes), on whatever
-    layer, also becomes a routing blockage on each layer of --shadow-layers, grown by --shadow-margin on every
-    side, so that no routed net passes over, under or beside those nets within that reach. With
-    --keepouts, the boxes where the router's rule check found a routed net too near a held wire become routing
-    blockages, on a cut layer and the metal on both sides of it, for the next routing. The router takes special nets as fixed, so it routes the --route nets alone among all the old wires.
-splice: DEF, routed scratch DEF -> DEF. The NETS entries of the --route nets come from the routed scratch DEF,
-    every other line from the first DEF, which must hold the --route nets unrouted. With --tech-lef and
-    --touching, every shape of the routed nets (vias by their layers' shapes) is then checked against the held
-    wires on its layer; those that overlap one are written to --touching, and the script fails. The router's
-    access to a pin does not always see the held wires, so this is where a via on a held wire is found.
-
-Widths come from the technology LEF (a non-default rule's width where a net has one and the rule gives it);
-via layers from the LEF and the DEF's VIAS. Any statement that is not understood stops the script.
-"""
 import argparse
 import fnmatch
 import re
@@ -252,7 +230,7 @@ def hold(args):
     kept, held = [], []
     for item in items:
         name = item.split(None, 2)[1]
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+        if args.routes(name):
             if "+ ROUTED" in item:
                 raise DefError(f"net {name} to be routed has wiring already")
             kept.append(item)
@@ -340,7 +318,7 @@ def splice(args):
     fresh = {}
     for item in routed_items:
         name = item.split(None, 2)[1]
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+        if args.routes(name):
             if "+ ROUTED" not in item:
                 raise DefError(f"net {name} is not routed in {args.routed}")
             fresh[name] = item
@@ -348,7 +326,7 @@ def splice(args):
     taken = 0
     for item in items:
         name = item.split(None, 2)[1]
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+        if args.routes(name):
             if name not in fresh:
                 raise DefError(f"net {name} is missing from {args.routed}")
             if "+ ROUTED" in item:
@@ -435,7 +413,7 @@ def overlaps(text, items, args):
             rects = net_rects(item, widths, via_layers, via_rects)
         except (DefError, IndexError, ValueError) as error:
             raise DefError(f"net {name}: {error}")
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.route):
+        if args.routes(name):
             routed += [(name, rect) for rect in rects]
             continue
         for rect in rects:
@@ -454,13 +432,14 @@ def overlaps(text, items, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="route only the new nets of a layout among its held wires, by way of DEF")
     parser.add_argument("action", choices=("hold", "splice"))
     parser.add_argument("--input", required=True)
     parser.add_argument("--routed")
     parser.add_argument("--output", required=True)
     parser.add_argument("--tech-lef")
-    parser.add_argument("--route", nargs="+", required=True, help="name patterns of the nets to route")
+    parser.add_argument("--route", nargs="+", default=[], help="name patterns of the nets to route")
+    parser.add_argument("--route-file", metavar="FILE", help="names of further nets to route, one a line, without the DEF's escapes")
     parser.add_argument("--touching", help="splice: where to write the routed shapes that touch held wires")
     parser.add_argument("--keepouts", metavar="FILE",
                         help="hold: routing blockages at the boxes of flow/txd/spare_drc.tcl (layer, x1, y1, x2, y2)")
@@ -472,6 +451,13 @@ def main():
     parser.add_argument("--shadow-layers", nargs="+", default=["M2", "M3"], help="the routed nets' layers")
     parser.add_argument("--shadow-margin", type=int, default=400, help="units round each shape of those nets")
     args = parser.parse_args()
+    names = set()
+    if args.route_file:
+        names = {line.strip() for line in open(args.route_file) if line.strip()}
+    if not args.route and not names:
+        parser.error("no net to route: give --route or --route-file")
+    args.routes = lambda name: name.replace("\\", "") in names or any(
+        fnmatch.fnmatchcase(name, pattern) for pattern in args.route)
     try:
         if args.action == "hold":
             if not args.tech_lef:

@@ -1,9 +1,3 @@
-# PARASITICS FOR THE PORT READS
-# The layout's DEF extracted as sign-off extracts it: the platform's extraction rules at their first model, with
-# the platform's via resistances (setRC.tcl) on the cut layers. The flow's own extraction reads some long nets
-# a quarter lighter, and port paths then come out tens of ps apart from sign-off's.
-#
-# Environment: PORT_DEF, PORT_SPEF_OUT, and FLOW_VTS as for the flow.
 source [file join [file dirname [info script]] config.tcl]
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -19,6 +13,8 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   }
   $cut setResistance $ohms
 }
+# Extracted as sign-off extracts it, because the flow's own extraction reads some long nets a quarter lighter
+# and moves port paths by tens of ps
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(PORT_SPEF_OUT)

@@ -1,17 +1,3 @@
-# PORT PATHS, ONE CORNER A SESSION
-# The SDC times each port from the clock arrival at a reference register (at_mean_arrival). With several corners
-# loaded in one session that arrival mixes them, and the fast corner's input hold paths read tens of ps better
-# than in a session of one corner, which is how sign-off reads them. This script loads one corner and one mode,
-# reads a layout's DEF and parasitics, and writes every path from an input port and to an output port, setup and
-# hold, one line an endpoint: check, corner, mode, side (input or output), slack (ps), endpoint, startpoint,
-# reference pins.
-#
-# It runs in sign-off's timer, as the views' arrival step does (flow/handoff.mk): the layout tool takes a
-# reference register's early arrival for an output's delay where sign-off takes the late one.
-#
-# Environment: PORT_DEF, PORT_SPEF, PORT_CORNER (SS, TT or FF), PORT_MODE (func or shift), PORT_OUT (.tsv),
-# FLOW_VTS as for the flow, and optionally PORT_COUNT (paths a group, default 5000) and PORT_PATHS (pins whose
-# whole paths are written beside PORT_OUT).
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count 4
 set corner $::env(PORT_CORNER)
@@ -27,6 +13,9 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
+
+# One corner a session, as sign-off reads it. With several corners loaded, at_mean_arrival mixes them and the
+# fast corner's input hold paths read tens of ps better.
 set lib_dir $platform_dir/lib/NLDM
 foreach vt $flow_vts {
   set vt_name [dict get {L LVT SL SLVT R RVT} $vt]

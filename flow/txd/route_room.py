@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Where in the rows of a routed DEF a new cell would find its pins reachable without moving a released wire.
-
-The released nets' wiring is read as flow/txd/held_wires.py reads it. A site range of a row is closed to a new cell
-where a released wire or via covers Metal1 inside the row, since the cells' pins and shapes are on Metal1, or where
-more than --m2-blocked of the row's Metal2 tracks are taken, since a pin then has too few tracks left to be reached
-from. Each wire counts --margin units wider on both sides, for the spacing of a new via to it. With --mask-n, for a
-cell with Metal2 shapes of its own (the scan flop), a range is closed where a released wire takes any of the
-tracks at those offsets in the row (mirrored in a row of orientation FS). With --clock-clearance, clock wires count
-wider still on every side. Writes one line for each closed range: row bottom y, left x, right x (database units), merged.
-"""
 import argparse
 import bisect
 import collections
@@ -122,10 +112,12 @@ def unreached(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Site ranges of a routed DEF's rows where a new cell could not reach its pins without moving a "
+                    "released wire, one line a range: row y, left x, right x (database units).")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--tech-lef")
-    parser.add_argument("--m2-blocked", type=int)
+    parser.add_argument("--m2-blocked", type=int, help="Metal2 tracks of a row that released wires may take")
     parser.add_argument("--margin", type=int, help="database units added to each side of a wire")
     parser.add_argument("--mask-n", type=lambda text: [int(value) for value in text.split(",")],
                         help="offsets in a row of orientation N of the Metal2 tracks that a cell's own shapes take")

@@ -1,9 +1,3 @@
-# RELEASE 1.3, FIRST STEP: SPARE CELLS IN THE WHITESPACE OF THE ROUTED 1.2 LAYOUT
-# Groups of spare gates, a spare flop and their tie cells go into the whitespace of the routed 1.2 layout on a
-# grid over both placement areas, where only fill stood, and the fill is put back round them. No released cell
-# moves and no wire changes here. The tie nets are routed next among the held wires (flow/txd/held_wires.py,
-# flow/txd/spare_route.tcl), and flow/txd/spare_finish.tcl restores the narrow input hold of release 1.1. The
-# plan is derived in doc/plan.rst, Spare cells.
 set stage spare
 set stage_input start
 set stage_clock_built 1

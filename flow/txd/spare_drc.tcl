@@ -1,9 +1,3 @@
-# RELEASE 1.3: THE ROUTER'S RULE CHECK ROUND THE SPARES
-# The router, routing the tie nets among held wires, does not see every spacing to a held via. This session
-# reads the spliced layout and runs the router's rule check over each group's tie nets, a margin round them,
-# and writes every violation with the nets that it names: layer, box (database units), nets.
-#
-# Environment: DEF_IN, SPARE_DRC_OUT, SPARE_DRC_MARGIN (um), and FLOW_VTS as for the flow.
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $flow_threads
 read_lef $tech_lef
@@ -41,6 +35,7 @@ foreach net [$block getNets] {
 if {![dict size $boxes]} {
   error "spare drc: no tie net of the spares"
 }
+# Rule check round each group. The router, routing among held wires, does not see every spacing to a held via.
 set report [file rootname $::env(SPARE_DRC_OUT)].rpt
 file delete $report
 set found 0

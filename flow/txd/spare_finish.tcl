@@ -1,7 +1,3 @@
-# RELEASE 1.3, LAST STEP: THE NARROW INPUT HOLD OF 1.1 RESTORED, AND THE FINAL DATABASE
-# The layout with its spares and routed tie nets comes from the splice of flow/txd/held_wires.py, read into a
-# database of its own (flow/txd/def_to_db.tcl). The spares and ties are kept from later repair here again,
-# since a DEF carries no such flag.
 set stage finish
 set stage_input routed
 set stage_clock_built 1
@@ -15,6 +11,7 @@ if {[lsearch -exact $flow_vts R] < 0} {
 set block [ord::get_db_block]
 source [file join $flow_build spare reports released_margins.tcl]
 
+# A DEF carries no do-not-touch flag, so the spares and ties are kept from repair again
 set spares 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {

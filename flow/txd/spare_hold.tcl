@@ -1,15 +1,3 @@
-# RELEASE 1.3, HOLD STEP: THE LAST HOLD LOSSES AGAINST RELEASE 1.1, MENDED ON THE ROUTED DATABASE
-# The tie wires of the spares change the extracted context of some clock leaves, and in sign-off's extraction a
-# few narrow hold paths behind those leaves lose a hundredth of a ps or two against release 1.1. This step reads
-# the endpoints that sign-off's hold comparison of the layout before it lists (flow/txd/spare_hold_targets.tsv,
-# written by scripts/hold_targets.py through make spare-hold-targets) and gives each back more than it lost, by
-# a higher Vt on a cell already on its path: a combinational cell, delay cells first, then the launching
-# register, and last the capturing one. No cell is added, moved or resized, and no wire changes; only the
-# swapped cells' implant layers differ in the GDS. An endpoint whose path leaves no such cell is mended at the
-# cause instead: its capture clock net is kept clear of the tie wires (flow/txd/spare_shadow_nets.txt).
-#
-# Environment: SPARE_HOLD_TARGETS (the list), SPARE_HOLD_OUT (the folder under the build to write the layout to),
-# FLOW_VTS as for the flow.
 set stage hold
 set stage_input hold_in
 set stage_clock_built 1
@@ -106,6 +94,7 @@ foreach target $targets {
   set base [pin_hold $endpoint]
   set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes {ff_func ff_shift} \
     -group_path_count 1 -endpoint_path_count 1] 0]
+  # Delay cells first, then other gates, then the launching register
   set candidates {}
   set launch ""
   foreach point [get_property $path points] {

@@ -1,10 +1,3 @@
-# RELEASE 1.3, SECOND STEP: THE TIE NETS ROUTED AMONG THE HELD WIRES
-# A session of its own reads the scratch DEF of flow/txd/held_wires.py, in which every released net is special
-# wiring and only the tie nets of the spares are left to route. The router then routes them alone, between the
-# released wires, and this step writes them back out for the splice.
-#
-# Environment: SPARE_SCRATCH (the scratch DEF), SPARE_ROUTED (the DEF to write), SPARE_REPORTS (a folder), and
-# FLOW_VTS as for the flow.
 set tie_layers M2-M3
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $flow_threads
