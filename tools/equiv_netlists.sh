@@ -1,5 +1,7 @@
 #!/bin/bash
 # Equivalence of two gate netlists of txd, register by register: equiv_netlists.sh GOLDEN CANDIDATE WORK
+# With EQUIV_REGISTERS=free the registers are matched by function (mode replace), for a candidate whose
+# registers were renamed or hold the complement
 # Exit 0 only when eqcheck finds them equivalent; 1 for a difference, 2 for no answer, 4 for a refused input.
 set -euo pipefail
 golden=$(realpath "$1")
@@ -42,7 +44,7 @@ input_paths: ['in/golden.v', 'in/candidate.v']
 verilog_design1_top: txd
 verilog_design2_top: txd
 liberty_files: [$(join $quoted)]
-registers: paired
+$(if [ "${EQUIV_REGISTERS:-paired}" = free ]; then echo "mode: replace"; else echo "registers: paired"; fi)
 clock: [clk, ring_clk]
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
