@@ -13,6 +13,7 @@ include flow/handoff.mk
 include flow/invalidate.mk
 include flow/power.mk
 include flow/spare.mk
+include flow/clear.mk
 
 .PHONY: help vectors model-check model bench bench-mutants early floorplan-gate ci clean
 

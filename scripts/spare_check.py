@@ -130,6 +130,9 @@ def main():
                         help="um (Manhattan) from a group's centre to its flop")
     parser.add_argument("--tie-fanout", type=int, required=True)
     parser.add_argument("--core-margin", type=float, required=True, help="um between the die's edge and the core")
+    parser.add_argument("--used", metavar="TABLE", help="the spares that a change wired (first column), held apart")
+    parser.add_argument("--connections", metavar="TABLE",
+                        help="that change's connections (instance, pin, from, to): pins that it tied to a group's tie")
     args = parser.parse_args()
 
     failures = []
@@ -147,6 +150,36 @@ def main():
         print("spare_check: FAIL")
         return 1
     components = layout["components"]
+    used = set()
+    tied_by_change = set()
+    try:
+        if args.used:
+            for line in open(args.used):
+                fields = line.rstrip("\n").split("\t")
+                if line.startswith("#") or fields[0] == "spare" or not fields[0]:
+                    continue
+                if fields[0] not in components:
+                    raise InputError(f"{args.used} names {fields[0]}, which the DEF lacks")
+                used.add(fields[0])
+            if not used:
+                raise InputError(f"{args.used} names no spare")
+        if args.connections:
+            for line in open(args.connections):
+                fields = line.rstrip("\n").split("\t")
+                if line.startswith("#") or fields[0] == "instance":
+                    continue
+                if len(fields) != 4:
+                    raise InputError(f"{args.connections}: unparsed line {line.strip()}")
+                if re.match(r"spare_g\d+_(hi|lo)$", fields[3]):
+                    tied_by_change.add((fields[0], fields[1]))
+    except OSError as error:
+        print(f"error: {error}")
+        print("spare_check: FAIL")
+        return 1
+    except InputError as error:
+        print(f"error: {error}")
+        print("spare_check: FAIL")
+        return 1
 
     def box_of(name):
         component = components[name]
@@ -283,7 +316,8 @@ def main():
                     continue
                 net = layout["nets"][nets[0]]
                 loads = [(inst, name) for inst, name in net["pins"] if (inst, name) != (members[kind], pin)]
-                outside = [f"{inst}/{name}" for inst, name in loads if inst not in group_names]
+                outside = [f"{inst}/{name}" for inst, name in loads
+                           if inst not in group_names and (inst, name) not in tied_by_change]
                 if outside:
                     ties_bad.append(f"{nets[0]} reaches {outside[0]} outside its group")
                 if len(loads) > args.tie_fanout:
@@ -292,6 +326,12 @@ def main():
                 tie_nets[nets[0]] = members[kind]
             for kind, name in members.items():
                 macro = macros[components[name]["master"]]
+                if name in used:
+                    # A used spare has every input on a net; its output, clock and chain are the change's
+                    for pin, (direction, use) in macro["pins"].items():
+                        if direction == "INPUT" and use not in ("POWER", "GROUND") and len(on_net.get((name, pin), [])) != 1:
+                            ties_bad.append(f"{name}/{pin} of a used spare is open")
+                    continue
                 for pin, (direction, use) in macro["pins"].items():
                     if use in ("POWER", "GROUND"):
                         continue
@@ -310,13 +350,20 @@ def main():
                     else:
                         ties_bad.append(f"{name}/{pin} has direction {direction or 'none'}")
             flop = members["flop"]
-            if re.search(rf"\b{re.escape(flop)}\b", layout["chains"]):
+            if flop not in used and re.search(rf"\b{re.escape(flop)}\b", layout["chains"]):
                 clock_bad.append(f"{flop} is on a scan chain of the DEF")
         item("ties", not ties_bad and bool(fanouts), f"every spare input on its group's tie, tie fanout at most "
              f"{max(fanouts) if fanouts else 0} (limit {args.tie_fanout})"
              + (f"; {len(ties_bad)} findings, first {ties_bad[0]}" if ties_bad else ""))
         item("open", not open_bad, "no spare output on a net"
              + (f"; {len(open_bad)} findings, first {open_bad[0]}" if open_bad else ""))
+        if used:
+            left = {}
+            for members in groups.values():
+                for kind, name in members.items():
+                    if kind not in TIES and name not in used:
+                        left[kind] = left.get(kind, 0) + 1
+            print(f"  used {len(used)} spares; left {', '.join(f'{kind} {count}' for kind, count in sorted(left.items()))}")
         item("chain_and_clock", not clock_bad, "no spare on a clock net or scan chain; spare flops' CLK, SI and SE tied"
              + (f"; {len(clock_bad)} findings, first {clock_bad[0]}" if clock_bad else ""))
     except InputError as error:

@@ -232,7 +232,9 @@ def hold(args):
         name = item.split(None, 2)[1]
         if args.routes(name):
             if "+ ROUTED" in item:
-                raise DefError(f"net {name} to be routed has wiring already")
+                if not args.rerouted(name):
+                    raise DefError(f"net {name} to be routed has wiring already")
+                item = item[:item.find("+ ROUTED")].rstrip() + " ;\n"
             kept.append(item)
             continue
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", item)
@@ -329,7 +331,7 @@ def splice(args):
         if args.routes(name):
             if name not in fresh:
                 raise DefError(f"net {name} is missing from {args.routed}")
-            if "+ ROUTED" in item:
+            if "+ ROUTED" in item and not args.rerouted(name):
                 raise DefError(f"net {name} has wiring in {args.input} already")
             out_items.append(fresh.pop(name))
             taken += 1
@@ -440,6 +442,8 @@ def main():
     parser.add_argument("--tech-lef")
     parser.add_argument("--route", nargs="+", default=[], help="name patterns of the nets to route")
     parser.add_argument("--route-file", metavar="FILE", help="names of further nets to route, one a line, without the DEF's escapes")
+    parser.add_argument("--reroute-file", metavar="FILE",
+                        help="names of nets, one a line, whose wiring is dropped and routed anew with the rest")
     parser.add_argument("--touching", help="splice: where to write the routed shapes that touch held wires")
     parser.add_argument("--keepouts", metavar="FILE",
                         help="hold: routing blockages at the boxes of flow/txd/spare_drc.tcl (layer, x1, y1, x2, y2)")
@@ -454,10 +458,15 @@ def main():
     names = set()
     if args.route_file:
         names = {line.strip() for line in open(args.route_file) if line.strip()}
+    rerouted = set()
+    if args.reroute_file:
+        rerouted = {line.strip() for line in open(args.reroute_file) if line.strip()}
+    names |= rerouted
     if not args.route and not names:
         parser.error("no net to route: give --route or --route-file")
     args.routes = lambda name: name.replace("\\", "") in names or any(
         fnmatch.fnmatchcase(name, pattern) for pattern in args.route)
+    args.rerouted = lambda name: name.replace("\\", "") in rerouted
     try:
         if args.action == "hold":
             if not args.tech_lef:

@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import math
+import re
+import sys
+
+OUTPUTS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
+BUFFERS = ("BUF", "INV", "HB")
+COUNTERS = 5
+BITS = 32
+
+
+def read_netlist(path):
+    text = open(path).read()
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for match in pattern.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^\s\)]+)\s*\)", body):
+            pins[pin.group(1)] = pin.group(2).strip().lstrip("\\")
+        instances[name.lstrip("\\")] = (cell, pins)
+    return instances
+
+
+def read_places(path):
+    text = open(path).read()
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS")
+    places = {}
+    pattern = re.compile(r"-\s+(\S+)\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)[^;]*;")
+    for match in pattern.finditer(text, start, end):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)) / 1000.0, int(match.group(3)) / 1000.0)
+    return places
+
+
+class Design:
+    def __init__(self, instances, places):
+        self.instances = instances
+        self.places = places
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for name, (cell, pins) in instances.items():
+            for pin, net in pins.items():
+                if pin in OUTPUTS:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def cell(self, name):
+        return self.instances[name][0]
+
+    def net(self, name, pin):
+        return self.instances[name][1][pin]
+
+    def output(self, name):
+        return [net for pin, net in self.instances[name][1].items() if pin in OUTPUTS][0]
+
+    def distance(self, first, second):
+        (x1, y1), (x2, y2) = self.places[first], self.places[second]
+        return abs(x1 - x2) + abs(y1 - y2)
+
+
+def is_buffer(cell):
+    return cell.startswith(BUFFERS)
+
+
+def is_register(cell):
+    return cell.startswith(("SDF", "DFF", "ICG", "fakeram"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="netlist change of the counter clear, wired from the spare cells")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--edits", required=True, help="instance, pin and net of every new connection")
+    parser.add_argument("--table", required=True, help="the spares used, for review and for the spare check")
+    parser.add_argument("--complement", help="the held registers that keep the complement, one a line")
+    parser.add_argument("--label", default="")
+    args = parser.parse_args()
+
+    design = Design(read_netlist(args.netlist), read_places(args.def_file))
+    inst = design.instances
+    edits = []
+    used = []
+
+    def connect(name, pin, net):
+        edits.append((name, pin, net))
+
+    counter = {(k, b): "u_ring.g_counter[%d].value[%d]$_SDFF_PP0_" % (k, b) for k in range(COUNTERS) for b in range(BITS)}
+    held = {(k, b): "u_ring.held[%d][%d]$_SDFF_PP0_" % (k, b) for k in range(COUNTERS) for b in range(BITS)}
+    gates = ["u_ring.g_counter[%d].u_count_gate.u_cell" % k for k in range(COUNTERS)]
+    for name in list(counter.values()) + list(held.values()) + gates:
+        if name not in inst:
+            sys.exit("clear change: %s is not in the netlist" % name)
+
+    # RESET TREE
+    # Every net below the synchronized core reset, through buffers and inverters, with its polarity
+    root = design.output("u_core_reset._08_")
+    polarity = {root: 1}
+    order = [root]
+    for net in order:
+        for name, pin in design.loads[net]:
+            if is_buffer(design.cell(name)):
+                out = design.output(name)
+                if out not in polarity:
+                    polarity[out] = polarity[net] * (-1 if design.cell(name).startswith("INV") else 1)
+                    order.append(out)
+
+    # The counters' own logic: back from their D and enable pins to the counters, the reset tree and the events
+    state = {design.net(f, "QN") for f in counter.values()}
+    forward = set(state)
+    todo = list(state)
+    while todo:
+        net = todo.pop()
+        for name, pin in design.loads[net]:
+            if is_register(design.cell(name)):
+                continue
+            out = design.output(name)
+            if out not in forward:
+                forward.add(out)
+                todo.append(out)
+
+    def cone(starts):
+        found = set()
+        todo = list(starts)
+        while todo:
+            net = todo.pop()
+            if net in polarity or net in state or net not in forward or net not in design.driver:
+                continue
+            name, pin = design.driver[net]
+            if is_register(design.cell(name)) or name in found:
+                continue
+            found.add(name)
+            todo.extend(n for p, n in inst[name][1].items() if p not in OUTPUTS)
+        return found
+
+    counter_logic = cone([design.net(f, "D") for f in counter.values()])
+
+    # HELD COPY
+    # Each held bit takes its counter without reset: the true value where a net carries it, else the counter's
+    # QN, in which case the held register keeps the complement and its copy in the ring domain reads QN directly
+    flipped = []
+    for (k, b), name in sorted(held.items()):
+        gate, _ = design.driver[design.net(name, "D")]
+        value = design.net(counter[(k, b)], "QN")
+        true_nets = [design.output(n) for n, p in design.loads[value] if design.cell(n).startswith("INV")]
+        source = [n for p, n in inst[gate][1].items() if p not in OUTPUTS and n in true_nets]
+        if source:
+            connect(name, "D", source[0])
+        else:
+            connect(name, "D", value)
+            flipped.append((k, b))
+            held_qn = design.net(name, "QN")
+            inverters = [n for n, p in design.loads[held_qn] if design.cell(n).startswith("INV")]
+            if len(inverters) != 1:
+                sys.exit("clear change: %s has %d inverters on QN" % (name, len(inverters)))
+            copy_loads = design.loads[design.output(inverters[0])]
+            copy_name = "u_ring.copy[%d][%d]$_DFF_P_" % (k, b)
+            if copy_loads != [(copy_name, "D")]:
+                sys.exit("clear change: the inverter after %s drives %s" % (name, copy_loads))
+            connect(copy_name, "D", held_qn)
+
+    # SPARE GROUPS NEAR THE COUNTERS
+    groups = collections.defaultdict(dict)
+    for name in inst:
+        match = re.match(r"spare_g(\d+)_(\w+)$", name)
+        if match:
+            groups[int(match.group(1))][match.group(2)] = name
+    taken = set()
+
+    def spare(kind, near):
+        best = None
+        for group, cells in groups.items():
+            for role, name in cells.items():
+                if name in taken or not role.startswith(kind):
+                    continue
+                distance = sum(design.distance(name, n) for n in near) / len(near)
+                if best is None or distance < best[0]:
+                    best = (distance, name, group)
+        if best is None:
+            sys.exit("clear change: no %s spare left" % kind)
+        taken.add(best[1])
+        return best[1], best[2]
+
+    def record(name, function, near):
+        reach = max(design.distance(name, n) for n in near) if near else 0.0
+        used.append((name, design.cell(name), function, reach))
+
+    # CLEAR REGISTER
+    # It takes capture | rst from the net that enabled the held copy's clock gate, joins the nearest clk leaf,
+    # and is stitched into the chain of the nearest core scan flop ahead of that flop
+    held_gate = "u_ring.u_held_gate.u_cell"
+    capture_or_reset = design.net(held_gate, "ENA")
+    capture_driver, _ = design.driver[capture_or_reset]
+    flop, flop_group = spare("flop", [capture_driver, held_gate])
+    leaves = [(design.distance(flop, n), n) for n, (c, p) in inst.items()
+              if c.startswith("SDF") and not n.startswith("spare_") and re.match(r"clknet_leaf_\d+_clk$", p.get("CLK", ""))]
+    _, successor = min(leaves)
+    clock_net = design.net(successor, "CLK")
+    connect(flop, "CLK", clock_net)
+    connect(flop, "D", capture_or_reset)
+    connect(flop, "SE", design.net(successor, "SE"))
+    connect(flop, "SI", design.net(successor, "SI"))
+    clear_q = "u_ring.clear_q"
+    connect(flop, "QN", clear_q)
+    connect(successor, "SI", clear_q)
+
+    inverter, _ = spare("inv", [flop])
+    connect(inverter, "A", clear_q)
+    clear_pre = "u_ring.clear_pre"
+    connect(inverter, "Y", clear_pre)
+
+    # The two drivers of the clear and of its complement
+    ring_cells = [n for n in inst if n.startswith("u_ring.g_counter") or n.startswith("u_ring.held[")]
+    clear_buffer, _ = spare("buf", ring_cells)
+    connect(clear_buffer, "A", clear_pre)
+    clear = "u_ring.clear"
+    connect(clear_buffer, "Y", clear)
+    clear_n_buffer, _ = spare("buf", ring_cells)
+    connect(clear_n_buffer, "A", clear_q)
+    clear_n = "u_ring.clear_n"
+    connect(clear_n_buffer, "Y", clear_n)
+    connect(held_gate, "ENA", clear)
+
+    # RESET PINS OF THE COUNTERS
+    # A branch of the reset tree that serves nothing but the counters and the held copy's old gating moves to the
+    # clear whole, at its driver's input; elsewhere each pin moves
+    counter_pins = collections.defaultdict(list)
+    other_pins = collections.defaultdict(list)
+    children = collections.defaultdict(list)
+    for net in order:
+        for name, pin in design.loads[net]:
+            if is_buffer(design.cell(name)) and design.output(name) in polarity:
+                children[net].append(name)
+            elif name in counter_logic:
+                counter_pins[net].append((name, pin))
+            else:
+                gate_out = design.output(name) if not is_register(design.cell(name)) else None
+                feeds_held_only = gate_out is not None and all(n.startswith("u_ring.held[") and p == "D"
+                                                                for n, p in design.loads[gate_out])
+                if not feeds_held_only:
+                    other_pins[net].append((name, pin))
+
+    # The reset pins of each enable's own gates, a few levels back from the clock gate
+    enable_pins = {}
+    for k, gate in enumerate(gates):
+        pins = []
+        level = [design.net(gate, "ENA")]
+        for depth in range(5):
+            following = []
+            for net in level:
+                if net in polarity or net not in design.driver:
+                    continue
+                name, _ = design.driver[net]
+                if is_register(design.cell(name)):
+                    continue
+                for pin, source in inst[name][1].items():
+                    if pin in OUTPUTS:
+                        continue
+                    if source in polarity:
+                        pins.append((name, pin))
+                    else:
+                        following.append(source)
+            level = following
+        enable_pins[k] = sorted(set(pins))
+    enable_set = {pin for pins in enable_pins.values() for pin in pins}
+
+    for net in order:
+        other_pins[net] = [pin for pin in other_pins[net] if pin not in enable_set]
+
+    keep = {}
+
+    def must_stay(net):
+        if net not in keep:
+            keep[net] = bool(other_pins[net]) or any(must_stay(design.output(c)) for c in children[net])
+        return keep[net]
+
+    moved_whole = []
+    rerooted = set()
+
+    def signal(sign):
+        return clear if sign > 0 else clear_n
+
+    def below(net):
+        found = {net}
+        for child in children[net]:
+            found |= below(design.output(child))
+        return found
+
+    def donor(net, near):
+        # The nearest reset net of the same polarity that stays on the reset
+        barred = below(net)
+        best = None
+        for candidate in order:
+            if candidate in barred or candidate in rerooted or polarity[candidate] != polarity[net]:
+                continue
+            if any(candidate in below(r) for r in rerooted):
+                continue
+            driver = design.driver[candidate][0]
+            if driver not in design.places:
+                continue
+            distance = design.distance(driver, near)
+            if best is None or distance < best[0]:
+                best = (distance, candidate)
+        return best[1]
+
+    # First the branches that move whole, then the connections, so that no load moves onto a branch that
+    # moves later
+    def plan(net):
+        pins = counter_pins[net]
+        if net != root and not must_stay(net) and (pins or children[net]):
+            rerooted.add(net)
+            return
+        staying = [design.output(c) for c in children[net] if must_stay(design.output(c))]
+        foreign = other_pins[net] + [(design.driver[c][0], "A") for c in staying]
+        if net != root and len(foreign) + 1 < len(pins):
+            rerooted.add(net)
+            for child in staying:
+                plan(child)
+            return
+        for child in children[net]:
+            plan(design.output(child))
+
+    plan(root)
+
+    def reroot(net):
+        name, pin = design.driver[net]
+        connect(name, "A", signal(polarity[design.net(name, "A")]))
+        moved_whole.append(net)
+
+    def visit(net):
+        if net in rerooted:
+            staying = [design.output(c) for c in children[net] if must_stay(design.output(c))]
+            for name, pin in other_pins[net] + [(design.driver[c][0], "A") for c in staying if c not in rerooted]:
+                connect(name, pin, donor(net, name))
+            reroot(net)
+            return sum(visit(child) for child in staying)
+        count = 0
+        for name, pin in counter_pins[net]:
+            connect(name, pin, signal(polarity[net]))
+            count += 1
+        for child in children[net]:
+            count += visit(design.output(child))
+        return count
+
+    moved_pins = visit(root)
+
+    # Every reset pin of the counters' logic now hangs on the clear, and no other pin does
+    moved = {(name, pin): net for name, pin, net in edits}
+    clear_side = set()
+    todo = [clear, clear_n]
+    while todo:
+        net = todo.pop()
+        for name, pin in [(n, p) for (n, p), m in moved.items() if m == net] + design.loads.get(net, []):
+            if moved.get((name, pin), net) != net or not is_buffer(design.cell(name)) or name.startswith("spare_"):
+                continue
+            out = design.output(name)
+            if out in polarity and out not in clear_side:
+                clear_side.add(out)
+                todo.append(out)
+    for net in order:
+        for name, pin in design.loads[net]:
+            now = moved.get((name, pin), net)
+            on_clear = now in (clear, clear_n) or now in clear_side
+            if name in counter_logic and not on_clear:
+                sys.exit("clear change: %s/%s of the counters stays on the reset" % (name, pin))
+            if (name, pin) in other_pins[net] and on_clear:
+                sys.exit("clear change: %s/%s outside the counters moves to the clear" % (name, pin))
+
+    # COUNTER ENABLES AND BIT 0
+    # The reset pins of each enable's gates are tied off, so that the clock gate's enable net carries the event
+    # alone, and a spare AO22 beside the clock gate forms event | clear. Bit 0 takes the event while the clear is
+    # high: an AOI21 and an inverter.
+    ties = {}
+    for k, gate in enumerate(gates):
+        pins = enable_pins[k]
+        enable_net = design.net(gate, "ENA")
+        for name, pin in pins:
+            sign = polarity[design.net(name, pin)]
+            tie = spare("tie_lo" if sign > 0 else "tie_hi", [name])[0]
+            taken.discard(tie)
+            connect(name, pin, design.output(tie))
+            ties[(name, pin)] = design.output(tie)
+        event = enable_net
+        mux, _ = spare("mux", [gate])
+        connect(mux, "A1", event)
+        connect(mux, "B1", clear)
+        enable_new = "u_ring.clear_enable_%d" % k
+        connect(mux, "Y", enable_new)
+        connect(gate, "ENA", enable_new)
+        record(mux, "counter %d enable, event | clear" % k, [gate])
+        bit0 = counter[(k, 0)]
+        old_d = design.net(bit0, "D")
+        aoi, _ = spare("aoi", [bit0, gate])
+        connect(aoi, "A1", clear)
+        connect(aoi, "A2", event)
+        connect(aoi, "B", old_d)
+        bit0_n = "u_ring.clear_bit0_n_%d" % k
+        connect(aoi, "Y", bit0_n)
+        inv, _ = spare("inv", [aoi, bit0])
+        connect(inv, "A", bit0_n)
+        bit0_d = "u_ring.clear_bit0_%d" % k
+        connect(inv, "Y", bit0_d)
+        connect(bit0, "D", bit0_d)
+        record(aoi, "counter %d bit 0, not (clear and event, or count)" % k, [inv])
+        record(inv, "counter %d bit 0 D" % k, [bit0])
+
+    record(flop, "clear register, capture | rst one clk edge later", [inverter, clear_n_buffer, successor])
+    record(inverter, "clear from the register's QN", [clear_buffer])
+    clear_loads = [n for n, p, net in edits if net == clear]
+    clear_n_loads = [n for n, p, net in edits if net == clear_n]
+    record(clear_buffer, "clear to %d pins" % len(clear_loads), clear_loads)
+    record(clear_n_buffer, "clear_n to %d pins" % len(clear_n_loads), clear_n_loads)
+
+    pins_set = [(name, pin) for name, pin, net in edits]
+    if len(pins_set) != len(set(pins_set)):
+        sys.exit("clear change: a pin is connected twice")
+    with open(args.edits, "w") as out:
+        out.write("# written by flow/txd/clear_change.py from %s\n" % args.label)
+        out.write("instance\tpin\tfrom\tto\n")
+        for name, pin, net in edits:
+            out.write("%s\t%s\t%s\t%s\n" % (name, pin, inst[name][1].get(pin, "-"), net))
+    with open(args.table, "w") as out:
+        out.write("# written by flow/txd/clear_change.py from %s\n" % args.label)
+        out.write("spare\tcell\tfunction\ttakes\tgives\tloads\treach_um\n")
+        for name, cell, function, reach in used:
+            takes = ",".join("%s=%s" % (pin, net) for n, pin, net in edits if n == name and pin not in OUTPUTS)
+            gives = [net for n, pin, net in edits if n == name and pin in OUTPUTS]
+            loads = sum(1 for n, pin, net in edits if net in gives and n != name and pin not in OUTPUTS)
+            loads += sum(1 for n, pin in design.loads.get(gives[0], []) if (n, pin) not in {(a, b) for a, b, c in edits}) if gives else 0
+            out.write("%s\t%s\t%s\t%s\t%s\t%d\t%.2f\n" % (name, cell, function, takes, ",".join(gives), loads, reach))
+    if args.complement:
+        with open(args.complement, "w") as out:
+            for k, b in flipped:
+                out.write(held[(k, b)] + "\n")
+    print("clear change: %d spares, %d connections, %d held bits flipped, %d reset branches moved whole, %d reset pins moved, %d ties"
+          % (len(used), len(edits), len(flipped), len(moved_whole), moved_pins, len(ties)))
+    print("clear change: clear drives %d pins, clear_n %d" % (len(clear_loads), len(clear_n_loads)))
+    for net in moved_whole:
+        print("clear change: branch %s moved whole" % net)
+
+
+if __name__ == "__main__":
+    main()
