@@ -251,3 +251,99 @@ The ECO bench is the patched bench of ``eco/tb.patch`` on the patched RTL.
      - Each added flop joins the chain of its clock right ahead of the
        nearest released register of its unit (plan, Invalidation).
      - ``make eco-scan-shift`` on the ECO layout
+
+Release 1.4: counters cleared by the snapshot
+---------------------------------------------
+
+The change of release 1.4 (:doc:`interface`, Snapshots) was reviewed in one
+round, with the requirements and the change plan alone, for faults in
+operation, at resets and mode changes, and against the timing and spare
+budgets. The faults below were shown by worked cases and fixed in the plan.
+The release 1.4 bench is the ECO bench
+patched further by ``eco/clear_tb.patch``, on the RTL patched by
+``eco/clear_rtl.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 26
+     - Bit 0 of each counter kept its reset gate on the core reset alone, so
+       an idle counter that is even at a capture takes 1. The drop counter
+       at 0 with no drops reads 0, 1, 0, 1 in successive snapshots.
+     - high
+     - Bit 0 takes the clear like the other 31 bits, with the event term
+       beside it.
+     - Release 1.4 bench ``+test=snapshot`` (disabled counters under
+       traffic, and idle counters after odd and even counts, read 0 in
+       every snapshot), sign-off ``gatesim`` of the release 1.4 netlists
+   * - 27
+     - A clear tree hung off ``capture | rst`` lengthens the core reset path
+       (+143 ps at SS on the held copy's gate enable in 1.0) by a root and a
+       leaf BUFx4 and the enable gate, about 210 to 230 ps at SS, so the
+       counters' gate enables miss setup, and a metal-only change can resize
+       nothing.
+     - high
+     - The clear is registered in a spare flop on the nearest ``clk`` leaf
+       and stitched into a chain. The held copy's gate and the counters take
+       it one edge later.
+     - Sign-off setup at SS in func and shift with the clear flop's paths
+       reported, scan-shift check with the clear flop on its chain
+   * - 28
+     - A ring reset alone after an odd number of snapshots drops the request
+       level. The core takes a snapshot that the ring never copies and the
+       counters restart, so the counts since the last snapshot are lost,
+       against "the counters keep their values".
+     - medium
+     - No change of metal can tell this from a real request. The
+       specification states the loss (:doc:`interface`, Resets), and
+       snapshots add up only between ring resets.
+     - Release 1.4 bench ``+test=reset_ring`` (a ring reset in each ring
+       cycle of a snapshot transfer after an even and an odd number of
+       snapshots, expecting the hit and the miss or zero, and in
+       mid-traffic)
+   * - 29
+     - With an unregistered clear, bit 0 can take an event in the cycle
+       before the first internal reset edge, where the enables clear, so the
+       RTL's "a core reset clears the counters" differs from the netlist and
+       equivalence fails.
+     - medium
+     - With the registered clear the counters clear one edge later, when the
+       enables are already zero. The RTL is written with that register, and
+       the specification gives the edges.
+     - Sign-off ``equiv`` and ``rtl``, release 1.4 bench ``+test=reset_core``
+       (a core reset alone in mid-traffic with the counters enabled, the
+       snapshots after it adding up to the events since the reset)
+   * - 30
+     - The held copy takes the counters one ``clk`` edge after the
+       acknowledge toggles, and the ring copies it about two ``ring_clk``
+       cycles (8 ns) after that toggle. With ``clk`` at 10 ns the ring copies
+       the held copy before it settles: the snapshot repeats the one before
+       and its events are lost.
+     - high
+     - The ring's synchronizer takes the acknowledge through one more
+       ``clk`` register, a second spare flop, so the ring sees the toggle
+       after the held copy has settled at any ``clk`` period.
+     - Release 1.4 bench ``+test=reset_core +period_ns=10`` (failed before
+       the fix), sign-off ``crossings``
+   * - 31
+     - The synthesized netlist shares the reset gating of the counter bits
+       between the held copy's data and the increment (135 gates such as
+       ``value & !rst``), so the clear cannot replace the reset at the
+       counters' gating while the held copy keeps it: at the clear edge the
+       held copy would take zero.
+     - high
+     - The held copy has no reset of its own. Every held bit is wired from
+       its counter directly, from a net that carries the counter's value
+       where one exists (84 bits) and from the counter's QN elsewhere (76
+       bits), where the held register keeps the complement and its copy in
+       the ring domain takes the held register's QN. A core reset still
+       leaves zero in the held copy (:doc:`interface`, Resets).
+     - Equivalence of the final netlist with the patched RTL, release 1.4
+       bench ``+test=snapshot`` and ``+test=reset_core``, sign-off
+       ``gatesim``

@@ -196,8 +196,11 @@ Cases on one address or resource
    * - Responses of the L1 out of order
      - Each block is matched by its tag.
    * - Counter event in the cycle of a snapshot copy
-     - The event is counted exactly once. Whether this snapshot or the next
-       shows it is free.
+     - The event is counted exactly once. From release 1.4 an event counted
+       at the capture edge P or earlier (the capture cycle included) is in
+       this snapshot, and one counted at edge P + 1 (the clear cycle) or later
+       is in the next. In releases 1.0 to 1.3 whether this snapshot or the
+       next shows it is free.
    * - Ring write of ENABLE against events
      - Events within 3 ``clk`` cycles after the write reaches the node may
        or may not count.
@@ -245,7 +248,9 @@ run is the next packet's header.
      - 1
      - a write requests a snapshot of all counters and is ignored while one
        is in progress. A read returns bit 0 set once the last snapshot is
-       complete, which after a ring reset alone can take a few cycles.
+       complete, which after a reset of either domain alone can take a few
+       cycles. From release 1.4 the snapshot also restarts the counters
+       (see Snapshots).
    * - 0x02
      - INVALIDATE
      - read, write
@@ -301,7 +306,45 @@ and count in the core domain while enabled:
      - block responses dropped because their tag had no fetch outstanding
 
 With all counters enabled, hit + merge + miss equals the number of accepted
-requests once all are answered.
+requests once all are answered. From release 1.4 this holds for the sum of
+the snapshots taken since the core's reset (see Resets for the counts that
+a reset loses), and in releases 1.0 to 1.3 for the last snapshot alone.
+
+Snapshots
+---------
+
+A write of SNAPSHOT while it reads 1 changes the ring's request level at the
+``ring_clk`` edge of its data byte, and SNAPSHOT reads 0 from then on. The
+core takes the snapshot at the third ``clk`` edge after that edge (one more
+when the synchronizer's first stage goes metastable), which we call the
+capture edge P. The held copy in the core takes every counter's value, and
+the acknowledgement crosses back to the ring, which copies the held values
+and then reads SNAPSHOT as 1. From release 1.4 the acknowledgement leaves
+the core at edge P + 1, together with the new held copy, so the ring never
+copies it early, at any ``clk`` period. HIT to DROP return that copy until the next
+snapshot is copied or a ring reset clears it.
+
+In releases 1.0 to 1.3 the counters run on, a snapshot holds their values
+at the capture, and software takes the difference of two snapshots modulo
+2^32. Release 1.4 restarts the counters with every snapshot, so that each
+snapshot holds the events of one interval:
+
+- The held copy takes the counters at edge P + 1.
+- At edge P + 1 each counter takes 1 if its event counts in that cycle (the
+  clear cycle), and 0 otherwise.
+- A snapshot thus holds the events counted at edges P' + 1 to P, where P' is
+  the capture edge of the snapshot before. Between resets every counted
+  event is in exactly one snapshot, and the snapshots add up to the events
+  counted.
+- An idle or disabled counter reads 0 in every snapshot after the one that
+  holds its last event.
+- A counter still wraps at 2^32, within one interval.
+
+The copy of a snapshot is replaced by the next one, so software that sums
+the snapshots reads HIT to DROP after SNAPSHOT reads 1 and before it writes
+SNAPSHOT again. A write while a snapshot is in progress is ignored and takes
+no snapshot of its own. A reset can add a snapshot that no write requested,
+or lose one (see Resets).
 
 Invalidation
 ------------
@@ -403,18 +446,20 @@ falls (see Scan test).
    * - ``rst_n`` alone
      - Every request in flight is dropped without a response. Tags, miss
        queue, fetch queue, decoder, lanes, store queues and the five counters
-       clear, and the snapshot's held value is zero. ``req_ready``,
-       ``blk_ready``, ``fetch_valid`` and ``tex_valid`` are low while the
-       logic is in reset. The ring node and ENABLE are unaffected, and a
-       snapshot in progress completes (with the counts since the reset) once
-       the core is out of reset, and so does an invalidation.
+       clear, and the snapshot's held value is zero (at the edges given
+       below). ``req_ready``, ``blk_ready``, ``fetch_valid`` and
+       ``tex_valid`` are low while the logic is in reset. The ring node and
+       ENABLE are unaffected. A snapshot in progress completes once the core
+       is out of reset, with the counts since the reset, or with those before
+       it where the ring had already copied the snapshot. An invalidation in
+       progress completes too.
    * - ``ring_rst_n`` alone
-     - ENABLE, the node's packet state and its snapshot copy clear.
-       ``ring_out_valid`` is low while the ring is in reset, and bytes in
-       flight are lost. The core sees the enables as zero 2 ``clk`` edges
-       later, so counting stops, and the counters keep their values. A
-       snapshot in progress is abandoned, and the next one completes.
-       INVALIDATE reads 1 (see Invalidation).
+     - ENABLE, the node's packet state, its request level and its snapshot
+       copy clear. ``ring_out_valid`` is low while the ring is in reset, and
+       bytes in flight are lost. The core sees the enables as zero 2 ``clk``
+       edges later, so counting stops. A snapshot in progress is abandoned,
+       and the next one completes. The counters keep their values, except as
+       below from release 1.4. INVALIDATE reads 1 (see Invalidation).
    * - Both
      - Both rows above.
 
@@ -422,6 +467,57 @@ A transfer at one of the first three edges after the pin falls may be
 accepted, and is then dropped with the reset. The
 requester and the L1, on the same reset, drop their transfers too. The first
 transfer after a reset may come in the first cycle in which ready is high.
+
+The core's counters and snapshot take a core reset at these edges, where R
+is the edge at which the logic enters reset and N the first edge of normal
+operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Release 1.4
+     - Releases 1.0 to 1.3
+   * - R
+     - An event enabled in the cycle before R still counts. The
+       acknowledge clears.
+     - Counters, held copy and acknowledge clear.
+   * - R + 1
+     - Counters clear. The held copy takes the counters, which may be
+       nonzero.
+     - zero
+   * - R + 2 to N
+     - Counters and held copy are zero (at the minimum reset length N is
+       R + 4 or later).
+     - zero
+   * - N + 2
+     - If the ring's request level is high, the core takes a snapshot
+       (below).
+     - the same
+
+A core reset clears the acknowledge but not the ring's request level. With
+the level high (after an odd number of snapshots since the ring's last
+reset, or a write on its way), the core takes a snapshot at edge N + 2 and
+the ring copies it. SNAPSHOT reads 0 from a few ring cycles after R until
+that copy is made. The copy holds the counts since the reset up to N + 2,
+which can include the lookup of a request accepted in the first cycle of
+``req_ready``. From release 1.4 those events are in this copy alone, so
+software that sums the snapshots reads HIT to DROP once SNAPSHOT reads 1
+after a core reset, before it writes SNAPSHOT again. In releases 1.0 to 1.3
+the counters keep them.
+
+A ring reset alone clears the request level. From release 1.4 it can lose
+counts:
+
+- If the level was high (after an odd number of snapshots since the ring's
+  last reset), or a snapshot was in progress, the core takes one or two
+  snapshots that the ring never copies. The counters restart, so the events
+  counted since the last snapshot that the ring copied are lost. A write
+  whose data byte comes before the ring's logic enters reset takes effect.
+- Otherwise (an even number of snapshots, none in progress) nothing is lost,
+  and the next snapshot holds every event since the last one.
+
+In both cases a copy that was not read before the reset is lost with it.
 
 Scan test
 ---------

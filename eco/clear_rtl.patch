@@ -27,7 +27,15 @@
        end else begin
          value <= value + 32'd1;
        end
-@@ -84,22 +86,24 @@
+@@ -63,6 +65,7 @@
+   logic                request;            // ring domain level
+   logic                request_core;
+   logic                acknowledge;
++  logic                acknowledge_held;   // the acknowledge once the held copy has settled
+   logic                capture;
+   logic [31:0]         held [COUNTERS];
+   logic                held_clk;
+@@ -84,22 +87,31 @@
      end
    end
  
@@ -39,6 +47,13 @@
 +  // completes with the counts since the reset.
 +  always_ff @(posedge clk) begin
 +    clear <= capture | rst;
++  end
++
++  // The ring sees the acknowledge one clk edge after the held copy takes the
++  // counters, so that it never copies the held copy before it settles, at any
++  // clk period.
++  always_ff @(posedge clk) begin
++    acknowledge_held <= acknowledge;
 +  end
 +
    txd_clock_gate u_held_gate (
@@ -59,4 +74,13 @@
 +      held[index] <= count[index];
      end
    end
+ 
+@@ -199,7 +211,7 @@
+   txd_sync u_acknowledge_sync (
+     .clk      (ring_clk),
+     .rst      (ring_rst),
+-    .async_in (acknowledge),
++    .async_in (acknowledge_held),
+     .sync_out (acknowledge_ring)
+   );
  

@@ -63,6 +63,8 @@ CLEAR_CLOCK_CLEARANCE = M3=126,M4=48
 # A routed shape that the splice finds on a held wire, or a rule violation on a changed net, becomes a routing
 # blockage (on a cut layer, with the metal on both sides) for the next routing, at most CLEAR_ATTEMPTS in all
 CLEAR_ATTEMPTS = 8
+# A violation between two changed nets frees the held signal nets on the cells within this reach of it
+CLEAR_NEAR_UM = 0.5
 CLEAR_STAGE_RUN = rm -rf $(CLEAR_ROUTE) $(CLEAR_BUILD)/routed $(CLEAR_LAYOUT) && \
 	mkdir -p $(CLEAR_ROUTE)/reports $(CLEAR_BUILD)/routed && : > $(CLEAR_ROUTE)/keepouts.tsv && : > $(CLEAR_ROUTE)/neighbours.txt && \
 	for attempt in $$(seq 1 $(CLEAR_ATTEMPTS)); do \
@@ -79,14 +81,15 @@ CLEAR_STAGE_RUN = rm -rf $(CLEAR_ROUTE) $(CLEAR_BUILD)/routed $(CLEAR_LAYOUT) &&
 	  if $(PYTHON) flow/txd/held_wires.py splice --input $(CLEAR_CHANGE)/txd.def --routed $(CLEAR_ROUTE)/scratch_routed.def \
 	    --output $(CLEAR_ROUTE)/routed.def --route-file $(CLEAR_CHANGE)/nets.txt --reroute-file $(CLEAR_ROUTE)/neighbours.txt \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --touching $(CLEAR_ROUTE)/touching.tsv; then \
-	    DEF_IN=$(CLEAR_ROUTE)/routed.def CLEAR_DRC_OUT=$(CLEAR_ROUTE)/drc.tsv CLEAR_DRC_MARGIN=$(CLEAR_DRC_MARGIN_UM) \
+	    DEF_IN=$(CLEAR_ROUTE)/routed.def CLEAR_DRC_OUT=$(CLEAR_ROUTE)/drc.tsv CLEAR_DRC_MARGIN=$(CLEAR_DRC_MARGIN_UM) CLEAR_NEAR_UM=$(CLEAR_NEAR_UM) \
 	      CLEAR_NETS=$(CLEAR_ROUTE)/routed_nets.txt FLOW_VTS="$(SPARE_VTS)" $(PNR_RUN_IN) flow/txd/clear_drc.tcl \
 	      > $(CLEAR_ROUTE)/clear_drc_$$attempt.log 2>&1 || { tail -5 $(CLEAR_ROUTE)/clear_drc_$$attempt.log; exit 1; }; \
 	    grep '^clear drc' $(CLEAR_ROUTE)/clear_drc_$$attempt.log; \
 	    if [ ! -s $(CLEAR_ROUTE)/drc.tsv ]; then echo "clear: changed nets routed clean in attempt $$attempt"; break; fi; \
 	    cp $(CLEAR_ROUTE)/drc.tsv $(CLEAR_ROUTE)/drc_$$attempt.tsv; \
 	    $(PYTHON) flow/txd/clear_neighbours.py --def $(CLEAR_CHANGE)/txd.def --nets $(CLEAR_CHANGE)/nets.txt \
-	      --neighbours $(CLEAR_ROUTE)/neighbours.txt --keepouts $(CLEAR_ROUTE)/keepouts.tsv --drc $(CLEAR_ROUTE)/drc.tsv || exit 1; \
+	      --neighbours $(CLEAR_ROUTE)/neighbours.txt --keepouts $(CLEAR_ROUTE)/keepouts.tsv --drc $(CLEAR_ROUTE)/drc.tsv \
+	      --near $(CLEAR_ROUTE)/drc_near.txt || exit 1; \
 	  else \
 	    test -s $(CLEAR_ROUTE)/touching.tsv || exit 1; cp $(CLEAR_ROUTE)/touching.tsv $(CLEAR_ROUTE)/touching_$$attempt.tsv; \
 	    $(PYTHON) flow/txd/clear_neighbours.py --def $(CLEAR_CHANGE)/txd.def --nets $(CLEAR_CHANGE)/nets.txt \
@@ -104,7 +107,7 @@ CLEAR_STAGE_FILES = flow/txd/held_wires.py flow/txd/clear_neighbours.py flow/txd
   flow/txd/clear_finish.tcl
 .PHONY: clear-layout
 clear-layout: clear-change
-	$(call stage_in,$(CLEAR_BUILD),stage,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(CLEAR_STAGE_FILES) $(CLEAR_BUILD)/apply/stamp,$(PNR_TOOL_VERSION) vts=$(SPARE_VTS) layers=$(CLEAR_LAYERS) clock=$(CLEAR_CLOCK_CLEARANCE) drc=$(CLEAR_DRC_MARGIN_UM) attempts=$(CLEAR_ATTEMPTS),$(CLEAR_STAGE_RUN))
+	$(call stage_in,$(CLEAR_BUILD),stage,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(CLEAR_STAGE_FILES) $(CLEAR_BUILD)/apply/stamp,$(PNR_TOOL_VERSION) vts=$(SPARE_VTS) layers=$(CLEAR_LAYERS) clock=$(CLEAR_CLOCK_CLEARANCE) drc=$(CLEAR_DRC_MARGIN_UM) attempts=$(CLEAR_ATTEMPTS) near=$(CLEAR_NEAR_UM),$(CLEAR_STAGE_RUN))
 	@cp $(CLEAR_BUILD)/stage/stamp $(CLEAR_LAYOUT)/stamp
 	@grep -h '^\(clear\|held_wires\)' $(CLEAR_BUILD)/stage/stage.log
 

@@ -314,9 +314,9 @@ spare-picture: spare-layout
 	  --lef $(LAYOUT_LEFS) $(POWER_LEF) --out $(SPARE_BUILD)/pictures/txd_spares.png
 
 # ALL RELEASES
-# Release 1.0 (1.0.1), then the ECO of release 1.1 on its layout, the recovery of release 1.2 on that, and the
-# spare cells of release 1.3 on the recovered layout
+# Release 1.0 (1.0.1), then the ECO of release 1.1 on its layout, the recovery of release 1.2 on that, the
+# spare cells of release 1.3 on the recovered layout, and the counter clear of release 1.4 wired from the spares
 .PHONY: signoff-all
 .NOTPARALLEL: signoff-all
-signoff-all: signoff eco-signoff power-signoff spare-signoff
+signoff-all: signoff eco-signoff power-signoff spare-signoff clear-signoff
 	@echo "all releases: sign-off command and own checks passed"

@@ -42,6 +42,166 @@ def respond(l1, request):
     return Response(texels, request.mask, request.id)
 
 
+# EVENT COUNTERS AND SNAPSHOT
+COUNTERS = 5
+COUNT_MASK = (1 << 32) - 1
+
+
+class SnapshotCounters:
+    """Core side of the ring node's counters, edge by edge.
+
+    Release "1.4" restarts the counters with every snapshot through the registered clear. Release "1.3"
+    gives the behaviour of releases 1.0 to 1.3, where the counters run on and a core reset clears the
+    counters and the held copy at its first edge.
+    """
+
+    def __init__(self, release="1.4"):
+        if release not in ("1.3", "1.4"):
+            raise ValueError("release %s: the counters are modelled for 1.3 and 1.4" % release)
+        self.release = release
+        self.count = [0] * COUNTERS
+        self.held = [0] * COUNTERS
+        self.acknowledge = 0
+        self.clear = 0
+
+    def edge(self, request, events, rst):
+        """One clk edge. request is the synchronized request level, events the five enabled events and
+        rst the core reset, all as seen in the cycle that the edge ends. Returns the acknowledge."""
+        capture = int(not rst and request != self.acknowledge)
+        count = list(self.count)
+        held = list(self.held)
+        if self.release == "1.4":
+            if self.clear:
+                held = list(self.count)
+                count = [int(bool(event)) for event in events]
+            else:
+                count = [(value + 1) & COUNT_MASK if event else value for value, event in zip(self.count, events)]
+            self.clear = int(capture or rst)
+        else:
+            if rst:
+                count = [0] * COUNTERS
+                held = [0] * COUNTERS
+            else:
+                count = [(value + 1) & COUNT_MASK if event else value for value, event in zip(self.count, events)]
+                if capture:
+                    held = list(self.count)
+        self.count = count
+        self.held = held
+        if rst:
+            self.acknowledge = 0
+        elif capture:
+            self.acknowledge = int(request)
+        return self.acknowledge
+
+
+def counter_self_test(rng):
+    """Checks of the counter model against the rules of the specification, as (passed, failures)."""
+    failures = []
+    passed = 0
+
+    def check(name, ok):
+        nonlocal passed
+        if ok:
+            passed += 1
+        else:
+            failures.append("counters: %s" % name)
+
+    def run(model, cycles, request=0, events=None, rst=0):
+        for _ in range(cycles):
+            model.edge(request, events or [0] * COUNTERS, rst)
+
+    # Capture and clear cycles. The request rises in the cycle before edge 5, so the acknowledge toggles
+    # at P = 5, and one hit comes at P + position.
+    for release in ("1.3", "1.4"):
+        for position in range(-2, 4):
+            model = SnapshotCounters(release)
+            run(model, 3, events=[1] * COUNTERS)
+            for edge in range(12):
+                events = [1, 0, 0, 0, 0] if edge == 5 + position else [0] * COUNTERS
+                model.edge(int(edge >= 5), events, 0)
+            landed = model.held[0] - 3
+            if release == "1.4":
+                check("1.4 hit at P%+d lands in the snapshot" % position, landed == int(position <= 0))
+                check("1.4 hit at P%+d starts the next interval" % position, model.count[0] == int(position > 0))
+            else:
+                check("1.3 hit at P%+d in the snapshot" % position, landed == int(position < 0))
+
+    # Every event lands in exactly one snapshot between resets, with snapshots at random times and back to
+    # back. The counter values left after the last one close the sum.
+    for trial in range(200):
+        model = SnapshotCounters("1.4")
+        request = 0
+        acknowledge = 0
+        counted = [0] * COUNTERS
+        taken = [0] * COUNTERS
+        for _ in range(rng.randrange(20, 400)):
+            if acknowledge == request and rng.random() < 0.2:
+                request ^= 1
+            events = [int(rng.random() < 0.5) for _ in range(COUNTERS)]
+            counted = [total + event for total, event in zip(counted, events)]
+            clearing = model.clear
+            acknowledge = model.edge(request, events, 0)
+            if clearing:
+                taken = [total + value for total, value in zip(taken, model.held)]
+        closing = [total + value for total, value in zip(taken, model.count)]
+        check("snapshots add up to the events, trial %d" % trial, closing == counted)
+
+    # Idle counters read 0 in every later snapshot, odd or even at the capture
+    for events_before in (1, 2, 3):
+        model = SnapshotCounters("1.4")
+        for index in range(events_before):
+            model.edge(0, [1] * COUNTERS, 0)
+        snapshots = []
+        request = 0
+        for _ in range(4):
+            request ^= 1
+            model.edge(request, [0] * COUNTERS, 0)
+            model.edge(request, [0] * COUNTERS, 0)
+            snapshots.append(list(model.held))
+        check("idle after %d events" % events_before,
+              snapshots[0] == [events_before] * COUNTERS and all(value == [0] * COUNTERS for value in snapshots[1:]))
+
+    # Core reset: logic in reset from edge R. An event of the cycle before R counts at R, the counters
+    # clear at R + 1, where the held copy takes them, and the held copy is zero from R + 2.
+    for release in ("1.3", "1.4"):
+        model = SnapshotCounters(release)
+        run(model, 5, events=[1] * COUNTERS)
+        model.edge(0, [1] * COUNTERS, 1)
+        at_reset = (list(model.count), list(model.held))
+        model.edge(0, [0] * COUNTERS, 1)
+        after_one = (list(model.count), list(model.held))
+        model.edge(0, [0] * COUNTERS, 1)
+        after_two = (list(model.count), list(model.held))
+        if release == "1.4":
+            check("1.4 counts at R", at_reset[0] == [6] * COUNTERS)
+            check("1.4 clears the counters at R + 1", after_one[0] == [0] * COUNTERS)
+            check("1.4 held copy takes the counters at R + 1", after_one[1] == [6] * COUNTERS)
+            check("1.4 held copy is zero from R + 2", after_two[1] == [0] * COUNTERS)
+        else:
+            check("1.3 clears counters and held copy at R", at_reset == ([0] * COUNTERS, [0] * COUNTERS))
+        run(model, 2, rst=1)
+        run(model, 1)
+        check("%s zero after the reset" % release, model.count == [0] * COUNTERS and model.held == [0] * COUNTERS)
+
+    # A request level high at the end of a core reset makes the core take a snapshot of its first cycles
+    model = SnapshotCounters("1.4")
+    run(model, 6, rst=1)
+    acknowledge = 0
+    edges = 0
+    while acknowledge == 0:
+        acknowledge = model.edge(1, [1] * COUNTERS, 0)
+        edges += 1
+    model.edge(1, [0] * COUNTERS, 0)
+    check("snapshot after a core reset holds its first cycles", model.held == [edges] * COUNTERS)
+
+    # A counter wraps at 2^32
+    model = SnapshotCounters("1.4")
+    model.count = [COUNT_MASK] * COUNTERS
+    model.edge(0, [1] * COUNTERS, 0)
+    check("wrap", model.count == [0] * COUNTERS)
+    return passed, failures
+
+
 # SELF-TEST
 def read_vectors(path, digits, count):
     with open(path) as source:
@@ -107,6 +267,10 @@ def self_test(directory):
             passed += 1
         else:
             failures.append("request to case %d footprint %d mismatch" % (case, footprint))
+
+    counted, counter_failures = counter_self_test(random.Random(2))
+    passed += counted
+    failures += counter_failures
 
     for line in failures[:20]:
         print(line)

@@ -209,6 +209,35 @@ def main():
     connect(flop, "QN", clear_q)
     connect(successor, "SI", clear_q)
 
+    # ACKNOWLEDGE INTO THE RING
+    # A second spare flop on the nearest clk leaf takes the acknowledge's QN, so that its own QN is the
+    # acknowledge one edge later, and the ring's synchronizer takes that. It holds the complement of the RTL's
+    # register, and joins the chain ahead of the nearest core scan flop as the clear register does.
+    acknowledge = "u_ring.acknowledge$_SDFFE_PP0P_"
+    acknowledge_qn = design.net(acknowledge, "QN")
+    sync_input = [(n, p) for n, p in design.loads[acknowledge_qn] if design.cell(n).startswith("INV")]
+    if len(sync_input) != 1:
+        sys.exit("clear change: the acknowledge's QN drives %d inverters" % len(sync_input))
+    acknowledge_true = design.output(sync_input[0][0])
+    sync_stage = "u_ring.u_acknowledge_sync.stage1$_SDFF_PP0_"
+    sync_gate, _ = design.driver[design.net(sync_stage, "D")]
+    sync_pins = [(sync_gate, p) for p, n in inst[sync_gate][1].items() if n == acknowledge_true and p not in OUTPUTS]
+    if len(sync_pins) != 1:
+        sys.exit("clear change: the synchronizer's gate takes the acknowledge on %d pins" % len(sync_pins))
+    held_flop, _ = spare("flop", [acknowledge, sync_gate])
+    held_successor = min((design.distance(held_flop, n), n) for n, (c, p) in inst.items()
+                         if c.startswith("SDF") and not n.startswith("spare_") and n != successor
+                         and re.match(r"clknet_leaf_\d+_clk$", p.get("CLK", "")))[1]
+    connect(held_flop, "CLK", design.net(held_successor, "CLK"))
+    connect(held_flop, "D", acknowledge_qn)
+    connect(held_flop, "SE", design.net(held_successor, "SE"))
+    connect(held_flop, "SI", design.net(held_successor, "SI"))
+    acknowledge_held = "u_ring.acknowledge_held"
+    connect(held_flop, "QN", acknowledge_held)
+    connect(held_successor, "SI", acknowledge_held)
+    connect(sync_pins[0][0], sync_pins[0][1], acknowledge_held)
+    complements = [held_flop]
+
     inverter, _ = spare("inv", [flop])
     connect(inverter, "A", clear_q)
     clear_pre = "u_ring.clear_pre"
@@ -410,6 +439,7 @@ def main():
         record(inv, "counter %d bit 0 D" % k, [bit0])
 
     record(flop, "clear register, capture | rst one clk edge later", [inverter, clear_n_buffer, successor])
+    record(held_flop, "acknowledge one clk edge later, into the ring's synchronizer", [sync_gate, held_successor])
     record(inverter, "clear from the register's QN", [clear_buffer])
     clear_loads = [n for n, p, net in edits if net == clear]
     clear_n_loads = [n for n, p, net in edits if net == clear_n]
@@ -437,6 +467,8 @@ def main():
         with open(args.complement, "w") as out:
             for k, b in flipped:
                 out.write(held[(k, b)] + "\n")
+            for name in complements:
+                out.write(name + "\n")
     print("clear change: %d spares, %d connections, %d held bits flipped, %d reset branches moved whole, %d reset pins moved, %d ties"
           % (len(used), len(edits), len(flipped), len(moved_whole), moved_pins, len(ties)))
     print("clear change: clear drives %d pins, clear_n %d" % (len(clear_loads), len(clear_n_loads)))

@@ -102,6 +102,51 @@ foreach {all kind sources x1 y1 x2 y2 layer} [regexp -all -inline \
     [expr {round($y2 * $units)}] [join $nets ,] $kind] \t]
 }
 close $out
+
+# Held signal nets on the cells round each violation on changed nets: the next routing may move them too
+set near_margin [expr {round($::env(CLEAR_NEAR_UM) * $units)}]
+set near_boxes {}
+set channel [open $::env(CLEAR_DRC_OUT)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line \t] layer x1 y1 x2 y2
+  lappend near_boxes [list [expr {$x1 - $near_margin}] [expr {$y1 - $near_margin}] [expr {$x2 + $near_margin}] [expr {$y2 + $near_margin}]]
+}
+close $channel
+set near [dict create]
+if {[llength $near_boxes]} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hit 0
+    foreach area $near_boxes {
+      lassign $area a1 b1 a2 b2
+      if {[$box xMin] < $a2 && [$box xMax] > $a1 && [$box yMin] < $b2 && [$box yMax] > $b1} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set name [string map {\\ ""} [$net getName]]
+      if {![dict exists $changed $name]} {
+        dict set near $name 1
+      }
+    }
+  }
+}
+set channel [open [file rootname $::env(CLEAR_DRC_OUT)]_near.txt w]
+foreach name [dict keys $near] {
+  puts $channel $name
+}
+close $channel
 set counted [regexp -all {violation type:} $text]
 if {$counted != $found} {
   error "clear drc: $counted violations in $report, $found read"

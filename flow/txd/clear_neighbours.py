@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--keepouts", required=True, help="routing blockages, appended to")
     parser.add_argument("--drc", help="rule violations: layer, box, nets, kind")
     parser.add_argument("--touching", help="touching shapes: x, y, routed net, held net, layer")
+    parser.add_argument("--near", help="held signal nets on the cells round the violations, to route anew")
     args = parser.parse_args()
 
     changed = {line.strip() for line in open(args.nets) if line.strip()}
@@ -48,8 +49,6 @@ def main():
                 sys.exit(f"clear neighbours: unparsed line {line.strip()}")
             layer, x1, y1, x2, y2, nets, kind = fields
             others = [net for net in nets.split(",") if net not in changed and net not in neighbours]
-            if not others:
-                blocked.append((layer, x1, y1, x2, y2))
             for net in others:
                 place(net, (layer, x1, y1, x2, y2))
     if args.touching:
@@ -59,6 +58,12 @@ def main():
                 sys.exit(f"clear neighbours: unparsed line {line.strip()}")
             x, y, net, other, layer = fields
             place(other.replace("\\", ""), (layer, x, y, x, y))
+    if args.near:
+        for line in open(args.near):
+            net = line.strip()
+            if net and net not in changed and net not in neighbours and net not in clocks:
+                neighbours.add(net)
+                added.append(net)
     with open(args.neighbours, "a") as out:
         for net in added:
             out.write(net + "\n")
