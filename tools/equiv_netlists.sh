@@ -1,7 +1,7 @@
 #!/bin/bash
 # Equivalence of two gate netlists of txd, register by register: equiv_netlists.sh GOLDEN CANDIDATE WORK
-# With EQUIV_REGISTERS=free the registers are matched by function (mode replace), for a candidate whose
-# registers were renamed or hold the complement
+# EQUIV_HINTS names folders of synthesis stages that guide the search, and EQUIV_CLOCK_GATES=as_enables lets a
+# library clock gate stand for an enable, for a candidate that opens a gate at its test enable
 # Exit 0 only when eqcheck finds them equivalent; 1 for a difference, 2 for no answer, 4 for a refused input.
 set -euo pipefail
 golden=$(realpath "$1")
@@ -44,7 +44,9 @@ input_paths: ['in/golden.v', 'in/candidate.v']
 verilog_design1_top: txd
 verilog_design2_top: txd
 liberty_files: [$(join $quoted)]
-$(if [ "${EQUIV_REGISTERS:-paired}" = free ]; then echo "mode: replace"; else echo "registers: paired"; fi)
+registers: paired
+$(if [ -n "${EQUIV_CLOCK_GATES:-}" ]; then echo "clock_gates: $EQUIV_CLOCK_GATES"; fi)
+$(if [ -n "${EQUIV_HINTS:-}" ]; then printf "hints: [%s]\n" "$(for hint in $EQUIV_HINTS; do printf "'%s', " "$(realpath "$hint")"; done | sed 's/, $//')"; fi)
 clock: [clk, ring_clk]
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
@@ -54,5 +56,6 @@ report_json: report.json
 log_file: equiv.log
 budget_wall_s: $budget
 JOB
+sed -i '/^$/d' "$work/job.yaml"
 cd "$work"
 exec "$eqcheck" --config job.yaml
