@@ -38,7 +38,7 @@ clear-bench-mutants: clear-src
 CLEAR_CHANGE = $(CLEAR_BUILD)/change
 CLEAR_CHANGE_RUN = rm -rf $(CLEAR_CHANGE) && mkdir -p $(CLEAR_CHANGE) && \
 	$(PYTHON) flow/txd/clear_change.py --netlist $(SPARE_LAYOUT)/final.v --def $(SPARE_LAYOUT)/final.def \
-	  --edits $(CLEAR_CHANGE)/edits.tsv --table $(CLEAR_CHANGE)/spares.tsv \
+	  --edits $(CLEAR_CHANGE)/edits.tsv --table $(CLEAR_CHANGE)/spares.tsv --complement $(CLEAR_CHANGE)/complement.txt \
 	  --label "release 1.3 final DEF sha256 $$(sha256sum $(SPARE_LAYOUT)/final.def | cut -c1-16)..." && \
 	CLEAR_START=$(SPARE_LAYOUT)/final.odb CLEAR_EDITS=$(CLEAR_CHANGE)/edits.tsv CLEAR_NETS=$(CLEAR_CHANGE)/nets.txt \
 	  CLEAR_DB=$(CLEAR_CHANGE)/txd.odb CLEAR_DEF=$(CLEAR_CHANGE)/txd.def CLEAR_VERILOG=$(CLEAR_CHANGE)/txd.v \
@@ -51,65 +51,40 @@ clear-change: spare-layout
 	@grep -h '^clear' $(CLEAR_BUILD)/apply/apply.log
 
 # LAYOUT, METAL ONLY
-# Every other wire is held as special wiring while the touched nets alone are routed in a session of their own
-# (flow/txd/held_wires.py, flow/txd/clear_route.tcl), spliced back and checked by the router's rule check round
-# them (flow/txd/clear_drc.tcl). They keep clear of every held clock wire by the coupling reach, as the ties of
-# release 1.3 do. Nothing is placed, moved, resized or removed.
+# The router loads every sound wire of the 1.3 layout and routes only the nets that the change touched
+# (flow/txd/clear_route.tcl); every other net is marked do-not-touch and gives way only where a changed pin has
+# no other way in. flow/txd/clear_moved.py lists those that moved, and stops on a clock net. The router's rule
+# check round the changed nets must then find nothing (flow/txd/clear_drc.tcl). Nothing is placed, moved,
+# resized or removed.
 CLEAR_LAYOUT = $(CLEAR_BUILD)/layout
 CLEAR_ROUTE = $(CLEAR_BUILD)/route
-CLEAR_LAYERS = M2-M4
 CLEAR_DRC_MARGIN_UM = 1.0
-CLEAR_CLOCK_CLEARANCE = M3=126,M4=48
-# A routed shape that the splice finds on a held wire, or a rule violation on a changed net, becomes a routing
-# blockage (on a cut layer, with the metal on both sides) for the next routing, at most CLEAR_ATTEMPTS in all
-CLEAR_ATTEMPTS = 8
-# A violation between two changed nets frees the held signal nets on the cells within this reach of it
-CLEAR_NEAR_UM = 0.5
 CLEAR_STAGE_RUN = rm -rf $(CLEAR_ROUTE) $(CLEAR_BUILD)/routed $(CLEAR_LAYOUT) && \
-	mkdir -p $(CLEAR_ROUTE)/reports $(CLEAR_BUILD)/routed && : > $(CLEAR_ROUTE)/keepouts.tsv && : > $(CLEAR_ROUTE)/neighbours.txt && \
-	for attempt in $$(seq 1 $(CLEAR_ATTEMPTS)); do \
-	  $(PYTHON) flow/txd/held_wires.py hold --input $(CLEAR_CHANGE)/txd.def --output $(CLEAR_ROUTE)/scratch.def \
-	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --route-file $(CLEAR_CHANGE)/nets.txt \
-	    --reroute-file $(CLEAR_ROUTE)/neighbours.txt \
-	    --clock-clearance $(CLEAR_CLOCK_CLEARANCE) --keepouts $(CLEAR_ROUTE)/keepouts.tsv || exit 1; \
-	  cat $(CLEAR_CHANGE)/nets.txt $(CLEAR_ROUTE)/neighbours.txt > $(CLEAR_ROUTE)/routed_nets.txt; \
-	  CLEAR_SCRATCH=$(CLEAR_ROUTE)/scratch.def CLEAR_ROUTED=$(CLEAR_ROUTE)/scratch_routed.def CLEAR_NETS=$(CLEAR_ROUTE)/routed_nets.txt \
-	    CLEAR_REPORTS=$(CLEAR_ROUTE)/reports CLEAR_LAYERS=$(CLEAR_LAYERS) FLOW_VTS="$(SPARE_VTS)" \
-	    $(PNR_RUN_IN) flow/txd/clear_route.tcl > $(CLEAR_ROUTE)/clear_route_$$attempt.log 2>&1 \
-	    || { tail -5 $(CLEAR_ROUTE)/clear_route_$$attempt.log; exit 1; }; \
-	  rm -f $(CLEAR_ROUTE)/touching.tsv $(CLEAR_ROUTE)/drc.tsv; \
-	  if $(PYTHON) flow/txd/held_wires.py splice --input $(CLEAR_CHANGE)/txd.def --routed $(CLEAR_ROUTE)/scratch_routed.def \
-	    --output $(CLEAR_ROUTE)/routed.def --route-file $(CLEAR_CHANGE)/nets.txt --reroute-file $(CLEAR_ROUTE)/neighbours.txt \
-	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --touching $(CLEAR_ROUTE)/touching.tsv; then \
-	    DEF_IN=$(CLEAR_ROUTE)/routed.def CLEAR_DRC_OUT=$(CLEAR_ROUTE)/drc.tsv CLEAR_DRC_MARGIN=$(CLEAR_DRC_MARGIN_UM) CLEAR_NEAR_UM=$(CLEAR_NEAR_UM) \
-	      CLEAR_NETS=$(CLEAR_ROUTE)/routed_nets.txt FLOW_VTS="$(SPARE_VTS)" $(PNR_RUN_IN) flow/txd/clear_drc.tcl \
-	      > $(CLEAR_ROUTE)/clear_drc_$$attempt.log 2>&1 || { tail -5 $(CLEAR_ROUTE)/clear_drc_$$attempt.log; exit 1; }; \
-	    grep '^clear drc' $(CLEAR_ROUTE)/clear_drc_$$attempt.log; \
-	    if [ ! -s $(CLEAR_ROUTE)/drc.tsv ]; then echo "clear: changed nets routed clean in attempt $$attempt"; break; fi; \
-	    cp $(CLEAR_ROUTE)/drc.tsv $(CLEAR_ROUTE)/drc_$$attempt.tsv; \
-	    $(PYTHON) flow/txd/clear_neighbours.py --def $(CLEAR_CHANGE)/txd.def --nets $(CLEAR_CHANGE)/nets.txt \
-	      --neighbours $(CLEAR_ROUTE)/neighbours.txt --keepouts $(CLEAR_ROUTE)/keepouts.tsv --drc $(CLEAR_ROUTE)/drc.tsv \
-	      --near $(CLEAR_ROUTE)/drc_near.txt || exit 1; \
-	  else \
-	    test -s $(CLEAR_ROUTE)/touching.tsv || exit 1; cp $(CLEAR_ROUTE)/touching.tsv $(CLEAR_ROUTE)/touching_$$attempt.tsv; \
-	    $(PYTHON) flow/txd/clear_neighbours.py --def $(CLEAR_CHANGE)/txd.def --nets $(CLEAR_CHANGE)/nets.txt \
-	      --neighbours $(CLEAR_ROUTE)/neighbours.txt --keepouts $(CLEAR_ROUTE)/keepouts.tsv --touching $(CLEAR_ROUTE)/touching.tsv || exit 1; \
-	  fi; \
-	  test $$attempt -lt $(CLEAR_ATTEMPTS) || { echo "clear: no clean routing after $$attempt attempts"; exit 1; }; \
-	done && \
-	DEF_IN=$(CLEAR_ROUTE)/routed.def DB_OUT=$(CLEAR_BUILD)/routed/txd.odb FLOW_VTS="$(SPARE_VTS)" \
-	  $(PNR_RUN_IN) flow/txd/def_to_db.tcl > $(CLEAR_BUILD)/routed/def_to_db.log 2>&1 && \
+	mkdir -p $(CLEAR_ROUTE)/reports $(CLEAR_BUILD)/routed && \
+	CLEAR_DB_IN=$(CLEAR_CHANGE)/txd.odb CLEAR_NETS=$(CLEAR_CHANGE)/nets.txt CLEAR_REPORTS=$(CLEAR_ROUTE)/reports \
+	  CLEAR_DEF_OUT=$(CLEAR_ROUTE)/routed.def CLEAR_DB_OUT=$(CLEAR_BUILD)/routed/txd.odb FLOW_VTS="$(SPARE_VTS)" \
+	  $(PNR_RUN_IN) flow/txd/clear_route.tcl > $(CLEAR_ROUTE)/clear_route.log 2>&1 \
+	  || { tail -5 $(CLEAR_ROUTE)/clear_route.log; exit 1; } && \
+	grep -h '^clear route' $(CLEAR_ROUTE)/clear_route.log && \
+	$(PYTHON) flow/txd/clear_moved.py --before $(CLEAR_CHANGE)/txd.def --after $(CLEAR_ROUTE)/routed.def \
+	  --nets $(CLEAR_CHANGE)/nets.txt --output $(CLEAR_ROUTE)/moved.txt && \
+	cat $(CLEAR_CHANGE)/nets.txt $(CLEAR_ROUTE)/moved.txt > $(CLEAR_ROUTE)/routed_nets.txt && \
+	DEF_IN=$(CLEAR_ROUTE)/routed.def CLEAR_DRC_OUT=$(CLEAR_ROUTE)/drc.tsv CLEAR_DRC_MARGIN=$(CLEAR_DRC_MARGIN_UM) CLEAR_NEAR_UM=0.5 \
+	  CLEAR_NETS=$(CLEAR_ROUTE)/routed_nets.txt FLOW_VTS="$(SPARE_VTS)" $(PNR_RUN_IN) flow/txd/clear_drc.tcl \
+	  > $(CLEAR_ROUTE)/clear_drc.log 2>&1 || { tail -5 $(CLEAR_ROUTE)/clear_drc.log; exit 1; } && \
+	grep '^clear drc' $(CLEAR_ROUTE)/clear_drc.log && \
+	{ [ ! -s $(CLEAR_ROUTE)/drc.tsv ] || { echo "clear: $$(wc -l < $(CLEAR_ROUTE)/drc.tsv) rule violations on changed nets"; exit 1; }; } && \
 	CLEAR_FLOP=$$(awk -F '\t' '$$3 ~ /^clear register/ {print $$1}' $(CLEAR_CHANGE)/spares.tsv) \
 	  FLOW_VTS="$(SPARE_VTS)" TXD_BUILD=$(CLEAR_BUILD) $(PNR_RUN_IN) flow/txd/clear_finish.tcl && \
 	$(call gds_merge,$(CLEAR_LAYOUT),$(POWER_LEF),$(POWER_GDS))
 
-CLEAR_STAGE_FILES = flow/txd/held_wires.py flow/txd/clear_neighbours.py flow/txd/clear_route.tcl flow/txd/clear_drc.tcl flow/txd/def_to_db.tcl \
+CLEAR_STAGE_FILES = flow/txd/clear_route.tcl flow/txd/clear_moved.py flow/txd/held_wires.py flow/txd/clear_drc.tcl \
   flow/txd/clear_finish.tcl
 .PHONY: clear-layout
 clear-layout: clear-change
-	$(call stage_in,$(CLEAR_BUILD),stage,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(CLEAR_STAGE_FILES) $(CLEAR_BUILD)/apply/stamp,$(PNR_TOOL_VERSION) vts=$(SPARE_VTS) layers=$(CLEAR_LAYERS) clock=$(CLEAR_CLOCK_CLEARANCE) drc=$(CLEAR_DRC_MARGIN_UM) attempts=$(CLEAR_ATTEMPTS) near=$(CLEAR_NEAR_UM),$(CLEAR_STAGE_RUN))
+	$(call stage_in,$(CLEAR_BUILD),stage,$(FLOW_COMMON) $(PNR_TOOL_FILES) $(CLEAR_STAGE_FILES) $(CLEAR_BUILD)/apply/stamp,$(PNR_TOOL_VERSION) vts=$(SPARE_VTS) drc=$(CLEAR_DRC_MARGIN_UM),$(CLEAR_STAGE_RUN))
 	@cp $(CLEAR_BUILD)/stage/stamp $(CLEAR_LAYOUT)/stamp
-	@grep -h '^\(clear\|held_wires\)' $(CLEAR_BUILD)/stage/stage.log
+	@grep -a -h '^clear' $(CLEAR_BUILD)/stage/stage.log
 
 # The change as committed beside the stage: the spares used and every connection made. The stage stops when the
 # tables written from the 1.3 layout differ from the committed ones.
@@ -122,7 +97,7 @@ clear-tables: clear-change
 # MASK COMPARE
 # Release 1.4 changes only the routing layers and vias that the change uses, so the 1.4 GDS may differ from the
 # 1.3 GDS on these alone (every datatype of each)
-CLEAR_MASK_LAYERS = M1 M2 M3 M4 V1 V2 V3
+CLEAR_MASK_LAYERS = M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 CLEAR_MASK_THREADS = 8
 CLEAR_MASK_FAULT = $(CLEAR_BUILD)/mask_fault
 mask_compare = $(PYTHON_EXE) scripts/mask_compare.py $(1) $(2) --allow $(CLEAR_MASK_LAYERS) --threads $(CLEAR_MASK_THREADS)
@@ -215,28 +190,40 @@ clear-insertion: clear-clock-tree
 	  --tolerance $(CLEAR_INSERTION_PS)
 
 # EQUIVALENCE
-# The final netlist against the synthesis of the patched RTL, with registers matched by function (the clear
-# register is a spare flop by name, and the held bits wired from a counter's QN hold the complement); that
-# synthesis against the patched RTL; the first check again with one gate of the final netlist changed, where it
-# must find the difference; and the 1.3 netlist against the patched RTL's synthesis, which must differ.
+# The final netlist against the synthesis of the patched RTL, register by register: the two spare flops take
+# the names of the RTL's clear and acknowledge_held registers, every register whose synthesis suffix differs takes
+# the synthesis's name, and the held bits and the acknowledge copy that hold the complement get an inverter at D
+# and at QN (scripts/register_names.py, on a copy). The counters' clock gates are proved as enables, since the
+# clear opens them at the test enable, and both syntheses' stages guide the search. Then that synthesis against
+# the patched RTL; the first check again with one AND3 of the final netlist turned into an OR3, where it must
+# find the difference; and the 1.3 netlist against the patched RTL's synthesis, which must differ.
 CLEAR_EQUIV_FAULT_CELL = $(ECO_EQUIV_FAULT_CELL)
+CLEAR_EQUIV = EQUIV_CLOCK_GATES=as_enables EQUIV_HINTS="$(CLEAR_BUILD)/synth/stages $(ECO_BUILD)/synth/stages" $(EQUIV_NETLISTS_RUN)
+clear_names = $(PYTHON) scripts/register_names.py $(CLEAR_BUILD)/synth/txd.v $(1) $(2) \
+	  --map '$(CLEAR_FLOP)=u_ring.clear$$_SDFF_PP1_' '$(CLEAR_HELD_FLOP)=u_ring.acknowledge_held$$_DFF_P_' \
+	  --complement $(CLEAR_CHANGE)/complement.txt
+CLEAR_HELD_FLOP = $(shell awk -F '\t' '$$3 ~ /^acknowledge one/ {print $$1}' flow/txd/clear_spares.tsv 2>/dev/null)
 clear-equiv: clear-layout clear-synth
-	EQUIV_REGISTERS=free $(EQUIV_NETLISTS_RUN) $(CLEAR_BUILD)/synth/txd.v $(CLEAR_LAYOUT)/final.v $(CLEAR_BUILD)/equiv_netlist
+	@mkdir -p $(CLEAR_BUILD)/equiv_names
+	$(call clear_names,$(CLEAR_LAYOUT)/final.v,$(CLEAR_BUILD)/equiv_names/final.v)
+	$(CLEAR_EQUIV) $(CLEAR_BUILD)/synth/txd.v $(CLEAR_BUILD)/equiv_names/final.v $(CLEAR_BUILD)/equiv_netlist
 	@test -d $(CLEAR_BUILD)/synth/stages || { echo "clear-equiv: no synthesis stages in $(CLEAR_BUILD)/synth"; exit 1; }
 	$(EQUIV_RUN) $(CLEAR_BUILD)/synth/txd.v $(CLEAR_BUILD)/synth/stages $(CLEAR_BUILD)/equiv_rtl $(CLEAR_RTL_FILES)
 	@mkdir -p $(CLEAR_BUILD)/equiv_fault/netlist
 	sed 's/^\( *\)AND3x1_ASAP7_75t_\(S\?L\|R\) $(CLEAR_EQUIV_FAULT_CELL) /\1OR3x1_ASAP7_75t_\2 $(CLEAR_EQUIV_FAULT_CELL) /' \
-	  $(CLEAR_LAYOUT)/final.v > $(CLEAR_BUILD)/equiv_fault/netlist/final.v
-	@test $$(diff $(CLEAR_LAYOUT)/final.v $(CLEAR_BUILD)/equiv_fault/netlist/final.v | grep -c '^>') -eq 1 \
+	  $(CLEAR_BUILD)/equiv_names/final.v > $(CLEAR_BUILD)/equiv_fault/netlist/final.v
+	@test $$(diff $(CLEAR_BUILD)/equiv_names/final.v $(CLEAR_BUILD)/equiv_fault/netlist/final.v | grep -c '^>') -eq 1 \
 	  || { echo "clear-equiv: the fault was not planted on $(CLEAR_EQUIV_FAULT_CELL)"; exit 1; }
-	EQUIV_REGISTERS=free $(EQUIV_NETLISTS_RUN) $(CLEAR_BUILD)/synth/txd.v $(CLEAR_BUILD)/equiv_fault/netlist/final.v \
-	  $(CLEAR_BUILD)/equiv_fault/run > $(CLEAR_BUILD)/equiv_fault/run.log 2>&1; status=$$?; \
+	$(CLEAR_EQUIV) $(CLEAR_BUILD)/synth/txd.v $(CLEAR_BUILD)/equiv_fault/netlist/final.v $(CLEAR_BUILD)/equiv_fault/run \
+	  > $(CLEAR_BUILD)/equiv_fault/run.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "clear-equiv: the planted fault was found (exit 1)"; \
 	  else echo "clear-equiv: the planted fault gave exit $$status, not 1"; exit 1; fi
-	EQUIV_REGISTERS=free $(EQUIV_NETLISTS_RUN) $(CLEAR_BUILD)/synth/txd.v $(SPARE_LAYOUT)/final.v $(CLEAR_BUILD)/equiv_before \
+	$(PYTHON) scripts/register_names.py $(CLEAR_BUILD)/synth/txd.v $(SPARE_LAYOUT)/final.v $(CLEAR_BUILD)/equiv_names/before.v
+	$(CLEAR_EQUIV) $(CLEAR_BUILD)/synth/txd.v $(CLEAR_BUILD)/equiv_names/before.v $(CLEAR_BUILD)/equiv_before \
 	  > $(CLEAR_BUILD)/equiv_before.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "clear-equiv: the 1.3 netlist differs from the patched RTL (exit 1)"; \
 	  else echo "clear-equiv: the 1.3 netlist against the patched RTL gave exit $$status, not 1"; exit 1; fi
+	@grep -h "differ" $(CLEAR_BUILD)/equiv_before/equiv.log | head -3 | cut -c1-300
 
 # LEAKAGE AND HOLD
 # Sign-off's power check of 1.4 at SS and FF in folders of their own; hold at every endpoint, mode and corner

@@ -25,14 +25,15 @@ sdc = ["constraints/txd_shift.sdc"]
 [frozen]
 start = "build/spare/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "layers"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_g50_aoi", "spare_g50_buf", "spare_g50_inv0", "spare_g50_inv1", "spare_g50_mux", "spare_g51_aoi",
-  "spare_g64_aoi", "spare_g64_buf", "spare_g64_inv0", "spare_g64_inv1", "spare_g64_mux", "spare_g65_aoi",
-  "spare_g65_mux", "spare_g78_aoi", "spare_g78_flop", "spare_g78_inv0", "spare_g78_inv1", "spare_g78_mux",
-  "spare_g79_mux", "spare_g04_lo", "spare_g17_lo", "spare_g26_lo", "spare_g50_hi", "spare_g50_lo",
-  "spare_g51_hi", "spare_g64_hi", "spare_g64_lo", "spare_g65_hi", "spare_g78_hi", "spare_g78_lo",
-  "spare_g79_hi", "spare_g81_lo"]
-reason = "the spares that the counter clear uses (build/clear/change/spares.tsv) leave their tie nets, and the clear register joins a clk leaf of the tree (doc/plan.rst, Counters cleared by the snapshot)"
+layers = ["M8", "M9", "V7", "V8", "V9"]
+except = ["spare_g50_buf", "spare_g50_mux", "spare_g51_buf", "spare_g51_mux", "spare_g52_buf", "spare_g64_buf",
+  "spare_g64_mux", "spare_g65_buf", "spare_g65_mux", "spare_g66_buf", "spare_g78_buf", "spare_g78_flop",
+  "spare_g78_inv1", "spare_g78_mux", "spare_g79_buf", "spare_g79_flop", "spare_g79_mux", "spare_g80_buf",
+  "spare_g81_buf", "spare_g04_lo", "spare_g17_lo", "spare_g26_lo", "spare_g50_hi", "spare_g50_lo",
+  "spare_g51_hi", "spare_g51_lo", "spare_g52_lo", "spare_g64_hi", "spare_g64_lo", "spare_g65_hi",
+  "spare_g65_lo", "spare_g66_lo", "spare_g78_hi", "spare_g78_lo", "spare_g79_hi", "spare_g79_lo",
+  "spare_g80_lo", "spare_g81_lo"]
+reason = "the spares that the counter clear uses (flow/txd/clear_spares.tsv) leave their tie nets, tie nets of nearby groups take the reset pins that the change ties off, and the two spare flops join a clk leaf of the tree (doc/plan.rst, Counters cleared by the snapshot)"
 
 [[goal]]
 figure = "cells_added"
@@ -53,7 +54,7 @@ max = 0
 # The nets that the change touches (doc/plan.rst, Counters cleared by the snapshot)
 [[goal]]
 figure = "nets_rerouted"
-max = 550
+max = 500
 
 # Total power at TT no higher than 97.20 mW and leakage at TT at most 2.235 mW (release 1.3: 97.14 and 2.2285)
 [[goal]]

@@ -8,6 +8,10 @@ import sys
 OUTPUTS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
 BUFFERS = ("BUF", "INV", "HB")
 COUNTERS = 5
+BUFFER_LOADS = 24
+CLUSTER_UM = 20.0
+DIRECT_LOADS = 3
+TIE_LOADS = 4
 BITS = 32
 
 
@@ -144,8 +148,14 @@ def main():
     # Each held bit takes its counter without reset: the true value where a net carries it, else the counter's
     # QN, in which case the held register keeps the complement and its copy in the ring domain reads QN directly
     flipped = []
+    held_ties = []
     for (k, b), name in sorted(held.items()):
         gate, _ = design.driver[design.net(name, "D")]
+        gate_resets = [(p, n) for p, n in inst[gate][1].items() if p not in OUTPUTS and n in polarity]
+        if gate not in counter_logic and len(gate_resets) == 1 and design.loads[design.output(gate)] == [(name, "D")]:
+            # A gate of the held bit's own: its reset pin is tied off, and the bit keeps its gate
+            held_ties.append((gate, gate_resets[0][0], polarity[gate_resets[0][1]]))
+            continue
         value = design.net(counter[(k, b)], "QN")
         true_nets = [design.output(n) for n, p in design.loads[value] if design.cell(n).startswith("INV")]
         source = [n for p, n in inst[gate][1].items() if p not in OUTPUTS and n in true_nets]
@@ -189,6 +199,25 @@ def main():
     def record(name, function, near):
         reach = max(design.distance(name, n) for n in near) if near else 0.0
         used.append((name, design.cell(name), function, reach))
+
+    tie_use = collections.Counter()
+
+    def tie_for(kind, near):
+        best = None
+        for group, cells in groups.items():
+            tie = cells.get(kind)
+            if tie is None or tie_use[tie] >= TIE_LOADS:
+                continue
+            distance = design.distance(tie, near)
+            if best is None or distance < best[0]:
+                best = (distance, tie)
+        if best is None:
+            sys.exit("clear change: no %s left" % kind)
+        tie_use[best[1]] += 1
+        return design.output(best[1])
+
+    for gate, pin, sign in held_ties:
+        connect(gate, pin, tie_for("tie_lo" if sign > 0 else "tie_hi", gate))
 
     # CLEAR REGISTER
     # It takes capture | rst from the net that enabled the held copy's clock gate, joins the nearest clk leaf,
@@ -243,17 +272,10 @@ def main():
     clear_pre = "u_ring.clear_pre"
     connect(inverter, "Y", clear_pre)
 
-    # The two drivers of the clear and of its complement
-    ring_cells = [n for n in inst if n.startswith("u_ring.g_counter") or n.startswith("u_ring.held[")]
-    clear_buffer, _ = spare("buf", ring_cells)
-    connect(clear_buffer, "A", clear_pre)
+    # The loads of the clear and of its complement, driven at the end by spare BUFx4 cells near them
     clear = "u_ring.clear"
-    connect(clear_buffer, "Y", clear)
-    clear_n_buffer, _ = spare("buf", ring_cells)
-    connect(clear_n_buffer, "A", clear_q)
     clear_n = "u_ring.clear_n"
-    connect(clear_n_buffer, "Y", clear_n)
-    connect(held_gate, "ENA", clear)
+    wanted = {clear: [], clear_n: []}
 
     # RESET PINS OF THE COUNTERS
     # A branch of the reset tree that serves nothing but the counters and the held copy's old gating moves to the
@@ -340,16 +362,8 @@ def main():
     # First the branches that move whole, then the connections, so that no load moves onto a branch that
     # moves later
     def plan(net):
-        pins = counter_pins[net]
-        if net != root and not must_stay(net) and (pins or children[net]):
+        if net != root and not must_stay(net) and (counter_pins[net] or children[net]):
             rerooted.add(net)
-            return
-        staying = [design.output(c) for c in children[net] if must_stay(design.output(c))]
-        foreign = other_pins[net] + [(design.driver[c][0], "A") for c in staying]
-        if net != root and len(foreign) + 1 < len(pins):
-            rerooted.add(net)
-            for child in staying:
-                plan(child)
             return
         for child in children[net]:
             plan(design.output(child))
@@ -358,19 +372,16 @@ def main():
 
     def reroot(net):
         name, pin = design.driver[net]
-        connect(name, "A", signal(polarity[design.net(name, "A")]))
+        wanted[signal(polarity[design.net(name, "A")])].append((name, "A"))
         moved_whole.append(net)
 
     def visit(net):
         if net in rerooted:
-            staying = [design.output(c) for c in children[net] if must_stay(design.output(c))]
-            for name, pin in other_pins[net] + [(design.driver[c][0], "A") for c in staying if c not in rerooted]:
-                connect(name, pin, donor(net, name))
             reroot(net)
-            return sum(visit(child) for child in staying)
+            return 0
         count = 0
         for name, pin in counter_pins[net]:
-            connect(name, pin, signal(polarity[net]))
+            wanted[signal(polarity[net])].append((name, pin))
             count += 1
         for child in children[net]:
             count += visit(design.output(child))
@@ -378,10 +389,94 @@ def main():
 
     moved_pins = visit(root)
 
+    # COUNTER ENABLES AND BIT 0
+    # The reset pins of each enable's own gates are tied off from the nearest spare group's tie, so that the
+    # clock gate's enable net carries the event alone, on its own fast path from the event logic. The clear
+    # opens the five clock gates at their test enable instead: one spare AO22 forms scan_en | clear (its other
+    # pair on its group's TIEHI) for the five. Bit 0 takes the event while the clear is high, from a spare AO22
+    # beside the counter that forms clear & event | the bit's old data, the event taken from the enable net.
+    ties = {}
+    test_enable = design.net(gates[0], "SE")
+    for gate in gates:
+        source = design.net(gate, "SE")
+        while source not in ("scan_en",) and source in design.driver and is_buffer(design.cell(design.driver[source][0])):
+            if design.cell(design.driver[source][0]).startswith("INV"):
+                sys.exit("clear change: the test enable of %s passes an inverter" % gate)
+            source = design.net(design.driver[source][0], "A")
+        if source != "scan_en":
+            sys.exit("clear change: the test enable of %s does not come from scan_en" % gate)
+    # Bit 0's AO22 sits on the event's path, so the counters take the nearest spares first, those with the
+    # least setup in release 1.3 first (2, 0, 1, then 3 and 4); the test enable's AO22 has a full cycle
+    bit0_mux = {}
+    for k in (2, 0, 1, 3, 4):
+        bit0_mux[k], _ = spare("mux", [counter[(k, 0)], gates[k]])
+    opener, _ = spare("mux", gates)
+    connect(opener, "A1", test_enable)
+    wanted[clear].append((opener, "B1"))
+    gate_open = "u_ring.clear_test_enable"
+    connect(opener, "Y", gate_open)
+    record(opener, "scan_en or clear, the counters' clock gates' test enable", gates)
+    for k, gate in enumerate(gates):
+        for name, pin in enable_pins[k]:
+            sign = polarity[design.net(name, pin)]
+            ties[(name, pin)] = tie_for("tie_lo" if sign > 0 else "tie_hi", name)
+            connect(name, pin, ties[(name, pin)])
+        connect(gate, "SE", gate_open)
+        event = design.net(gate, "ENA")
+        bit0 = counter[(k, 0)]
+        old_d = design.net(bit0, "D")
+        mux = bit0_mux[k]
+        connect(mux, "A1", event)
+        wanted[clear].append((mux, "A2"))
+        connect(mux, "B1", old_d)
+        bit0_d = "u_ring.clear_bit0_%d" % k
+        connect(mux, "Y", bit0_d)
+        connect(bit0, "D", bit0_d)
+        record(mux, "counter %d bit 0: event and clear, or the count" % k, [bit0])
+
+    wanted[clear].append((held_gate, "ENA"))
+
+    # DRIVERS OF THE CLEAR
+    # A root BUFx4 for each polarity, beside the register, feeds the clusters of its loads: the farthest load
+    # first with the loads within CLUSTER_UM of it, at most BUFFER_LOADS. A cluster of more than DIRECT_LOADS
+    # pins gets the spare BUFx4 nearest to it; a smaller one hangs on the root.
+    buffers = {}
+    roots = {}
+    for net, source in ((clear, clear_pre), (clear_n, clear_q)):
+        root_buffer, _ = spare("buf", [flop])
+        root_net = "%s_root" % net
+        connect(root_buffer, "A", source)
+        connect(root_buffer, "Y", root_net)
+        roots[root_buffer] = (net, [])
+        left = [(name, pin) for name, pin in wanted[net]]
+        index = 0
+        while left:
+            place = lambda item: item[0] if item[0] in design.places else flop
+            seed = max(left, key=lambda item: design.distance(place(item), flop))
+            share = sorted(left, key=lambda item: design.distance(place(item), place(seed)))
+            share = [item for item in share if design.distance(place(item), place(seed)) <= CLUSTER_UM][:BUFFER_LOADS]
+            left = [item for item in left if item not in share]
+            if len(share) <= DIRECT_LOADS:
+                for name, pin in share:
+                    connect(name, pin, root_net)
+                roots[root_buffer][1].extend(share)
+                continue
+            buffer, _ = spare("buf", [place(item) for item in share])
+            out = "%s_%d" % (net, index)
+            connect(buffer, "A", root_net)
+            connect(buffer, "Y", out)
+            for name, pin in share:
+                connect(name, pin, out)
+            buffers[buffer] = (net, share)
+            roots[root_buffer][1].append((buffer, "A"))
+            index += 1
+    buffers.update(roots)
+
     # Every reset pin of the counters' logic now hangs on the clear, and no other pin does
     moved = {(name, pin): net for name, pin, net in edits}
+    clear_nets = {"%s_%d" % (net, index) for net in (clear, clear_n) for index in range(64)} | {clear + "_root", clear_n + "_root"}
     clear_side = set()
-    todo = [clear, clear_n]
+    todo = list(clear_nets)
     while todo:
         net = todo.pop()
         for name, pin in [(n, p) for (n, p), m in moved.items() if m == net] + design.loads.get(net, []):
@@ -394,57 +489,17 @@ def main():
     for net in order:
         for name, pin in design.loads[net]:
             now = moved.get((name, pin), net)
-            on_clear = now in (clear, clear_n) or now in clear_side
+            on_clear = now in clear_nets or now in clear_side
             if name in counter_logic and not on_clear:
                 sys.exit("clear change: %s/%s of the counters stays on the reset" % (name, pin))
             if (name, pin) in other_pins[net] and on_clear:
                 sys.exit("clear change: %s/%s outside the counters moves to the clear" % (name, pin))
 
-    # COUNTER ENABLES AND BIT 0
-    # The reset pins of each enable's gates are tied off, so that the clock gate's enable net carries the event
-    # alone, and a spare AO22 beside the clock gate forms event | clear. Bit 0 takes the event while the clear is
-    # high: an AOI21 and an inverter.
-    ties = {}
-    for k, gate in enumerate(gates):
-        pins = enable_pins[k]
-        enable_net = design.net(gate, "ENA")
-        for name, pin in pins:
-            sign = polarity[design.net(name, pin)]
-            tie = spare("tie_lo" if sign > 0 else "tie_hi", [name])[0]
-            taken.discard(tie)
-            connect(name, pin, design.output(tie))
-            ties[(name, pin)] = design.output(tie)
-        event = enable_net
-        mux, _ = spare("mux", [gate])
-        connect(mux, "A1", event)
-        connect(mux, "B1", clear)
-        enable_new = "u_ring.clear_enable_%d" % k
-        connect(mux, "Y", enable_new)
-        connect(gate, "ENA", enable_new)
-        record(mux, "counter %d enable, event | clear" % k, [gate])
-        bit0 = counter[(k, 0)]
-        old_d = design.net(bit0, "D")
-        aoi, _ = spare("aoi", [bit0, gate])
-        connect(aoi, "A1", clear)
-        connect(aoi, "A2", event)
-        connect(aoi, "B", old_d)
-        bit0_n = "u_ring.clear_bit0_n_%d" % k
-        connect(aoi, "Y", bit0_n)
-        inv, _ = spare("inv", [aoi, bit0])
-        connect(inv, "A", bit0_n)
-        bit0_d = "u_ring.clear_bit0_%d" % k
-        connect(inv, "Y", bit0_d)
-        connect(bit0, "D", bit0_d)
-        record(aoi, "counter %d bit 0, not (clear and event, or count)" % k, [inv])
-        record(inv, "counter %d bit 0 D" % k, [bit0])
-
-    record(flop, "clear register, capture | rst one clk edge later", [inverter, clear_n_buffer, successor])
+    record(flop, "clear register, capture | rst one clk edge later", [inverter, successor] + [b for b, (n, l) in buffers.items() if n == clear_n])
     record(held_flop, "acknowledge one clk edge later, into the ring's synchronizer", [sync_gate, held_successor])
-    record(inverter, "clear from the register's QN", [clear_buffer])
-    clear_loads = [n for n, p, net in edits if net == clear]
-    clear_n_loads = [n for n, p, net in edits if net == clear_n]
-    record(clear_buffer, "clear to %d pins" % len(clear_loads), clear_loads)
-    record(clear_n_buffer, "clear_n to %d pins" % len(clear_n_loads), clear_n_loads)
+    record(inverter, "clear from the register's QN", [b for b, (n, l) in buffers.items() if n == clear])
+    for buffer, (net, loads) in buffers.items():
+        record(buffer, "%s to %d pins" % (net.split(".")[-1], len(loads)), [n if n in design.places else flop for n, p in loads])
 
     pins_set = [(name, pin) for name, pin, net in edits]
     if len(pins_set) != len(set(pins_set)):
@@ -469,9 +524,9 @@ def main():
                 out.write(held[(k, b)] + "\n")
             for name in complements:
                 out.write(name + "\n")
-    print("clear change: %d spares, %d connections, %d held bits flipped, %d reset branches moved whole, %d reset pins moved, %d ties"
-          % (len(used), len(edits), len(flipped), len(moved_whole), moved_pins, len(ties)))
-    print("clear change: clear drives %d pins, clear_n %d" % (len(clear_loads), len(clear_n_loads)))
+    print("clear change: %d spares, %d connections, %d held bits flipped, %d held gates tied, %d reset branches moved whole, %d reset pins moved, %d enable pins tied"
+          % (len(used), len(edits), len(flipped), len(held_ties), len(moved_whole), moved_pins, len(ties)))
+    print("clear change: clear drives %d pins, clear_n %d, through %d BUFx4" % (len(wanted[clear]), len(wanted[clear_n]), len(buffers)))
     for net in moved_whole:
         print("clear change: branch %s moved whole" % net)
 

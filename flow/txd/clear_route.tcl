@@ -8,10 +8,11 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-read_def $::env(CLEAR_SCRATCH)
+read_db $::env(CLEAR_DB_IN)
 set block [ord::get_db_block]
 
-# Every net left to route must be one that the change touched, or a held neighbour routed anew
+# The router loads every sound wire and routes only the nets without one: those that the change touched. Every
+# other net is marked do-not-touch, so that it gives way only where a changed pin has no other way in.
 set listed [dict create]
 set channel [open $::env(CLEAR_NETS)]
 foreach name [split [string trim [read $channel]] \n] {
@@ -19,23 +20,30 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 set routed 0
+set held 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
   set name [string map {\\ ""} [$net getName]]
-  if {![dict exists $listed $name]} {
-    error "clear route: $name is left to route but the change did not touch it"
+  if {[dict exists $listed $name]} {
+    if {[$net getWire] ne "NULL"} {
+      error "clear route: $name of the change has wiring already"
+    }
+    incr routed
+  } else {
+    $net setDoNotTouch 1
+    incr held
   }
-  incr routed
 }
-puts "clear route: $routed nets to route"
+if {$routed != [dict size $listed]} {
+  error "clear route: [dict size $listed] nets listed, $routed found"
+}
+puts "clear route: $routed nets to route, $held held"
 
-# The changed nets stay on Metal2 to Metal4, among the held wires
-lassign [split $::env(CLEAR_LAYERS) -] bottom top
-set_routing_layers -signal $::env(CLEAR_LAYERS) -clock $::env(CLEAR_LAYERS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
-detailed_route -output_drc [file join $reports drc.rpt] -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $bottom -top_routing_layer $top
+detailed_route -output_drc [file join $reports drc.rpt] -droute_end_iter 64 -verbose 1
 check_antennas -report_file [file join $reports antenna.rpt]
-write_def $::env(CLEAR_ROUTED)
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+write_def $::env(CLEAR_DEF_OUT)
+write_db $::env(CLEAR_DB_OUT)
