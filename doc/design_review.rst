@@ -338,11 +338,12 @@ patched further by ``eco/clear_tb.patch``, on the RTL patched by
        counters' gating while the held copy keeps it: at the clear edge the
        held copy would take zero.
      - high
-     - The held copy has no reset of its own. Every held bit is wired from
-       its counter directly, from a net that carries the counter's value
-       where one exists (84 bits) and from the counter's QN elsewhere (76
-       bits), where the held register keeps the complement and its copy in
-       the ring domain takes the held register's QN. A core reset still
+     - The held copy has no reset of its own. A held bit whose data gate
+       serves it alone keeps that gate with its reset pin tied off (25
+       bits); the others are wired from their counter directly, from a net
+       that carries the counter's value (70 bits) or from the counter's QN
+       (65 bits), where the held register keeps the complement and its copy
+       in the ring domain takes the held register's QN. A core reset still
        leaves zero in the held copy (:doc:`interface`, Resets).
      - Equivalence of the final netlist with the patched RTL, release 1.4
        bench ``+test=snapshot`` and ``+test=reset_core``, sign-off

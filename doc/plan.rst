@@ -998,9 +998,9 @@ each counter takes its own event of that cycle. The acknowledge reaches the
 ring's synchronizer through a second register, one edge after it toggles, so
 that the ring copies the held values only once they have settled. The
 change is made in metal alone on the routed 1.3 layout, wired from its
-spares; ``signoff/txd_clear.toml`` holds the ports, pins, outline,
-placement, base layers and every routing layer that the change does not use
-against the 1.3 layout.
+spares. ``signoff/txd_clear.toml`` holds the ports, pins, outline,
+placement, base layers, clock tree and every routing layer that the change
+does not use against the 1.3 layout.
 
 The netlist
 ~~~~~~~~~~~
@@ -1011,85 +1011,89 @@ such as ``value & !rst`` that feed both the increment and the held copy's
 data. Moving those to the clear would give the held copy zero at the very
 edge where it must take the counters. So the held copy loses its reset:
 
-- Each held bit takes its counter directly: 84 from a net that already
-  carries the counter's value, 76 from the counter's QN. Those 76 held
+- A held bit whose data gate serves it alone keeps that gate, with the
+  gate's reset pin tied off (25 bits).
+- The others take their counter directly: 70 from a net that already
+  carries the counter's value, 65 from the counter's QN. Those 65 held
   registers keep the complement, and their copies in the ring domain take
   the held register's QN in place of its inverter. A core reset still leaves
   zero in the held copy, one edge after the counters clear.
-- Every reset pin of the counters' logic then moves to the clear. Seven
-  branches of the reset tree that serve the counters move whole, at their
-  driver's input, after the few other loads on them move to a reset net
-  nearby (21 pins). Twelve more pins move one by one.
-- The reset pins of the five clock-gate enables are tied off from the
-  nearest spare group's tie, so that each enable net carries its event
-  alone. A spare AO22 with two inputs on its group's TIEHI forms
-  ``event | clear`` beside each clock gate.
-- Bit 0 takes the event while the clear is high: an AOI21 of
-  ``clear & event`` and the bit's old data, and an inverter.
+- Every reset pin of the counters' logic then moves to the clear. Three
+  branches of the reset tree that serve nothing else move whole, at their
+  driver's input; 140 pins move one by one. Moving only loads off the reset
+  tree, and adding none to it, keeps the reset's own paths as they were.
+- The reset pins of the five clock-gate enables are tied off, so that each
+  enable net carries its event alone on its own fast path. The clear opens
+  the five gates at their test enable: one spare AO22 forms
+  ``scan_en | clear``.
+- Bit 0 takes the event while the clear is high: a spare AO22 beside the
+  counter forms ``clear & event | count``, with the event taken from the
+  gate's enable net.
 
 ``flow/txd/clear_change.py`` derives the change from the 1.3 netlist and
 placement, takes each spare from the nearest group that has one left, and
-checks that every reset pin of the counters' logic hangs on the clear and
-no other pin does. It writes the table of the spares used
+checks that every reset pin of the counters' logic hangs on the clear and no
+other pin does. It writes the table of the spares used
 (``flow/txd/clear_spares.tsv``: function, the pins each takes and gives,
 loads and reach) and every connection made with the net it leaves
-(``flow/txd/clear_connections.tsv``). The stage stops when these differ from
-the tables written from the 1.3 layout. The 20 spares:
+(``flow/txd/clear_connections.tsv``). ``make clear-tables`` fails when
+these differ from the tables written from the 1.3 layout. The 19 spares:
 
 .. list-table::
    :header-rows: 1
 
    * - Function
      - Spares
-   * - clear register and the acknowledge one edge later
+   * - clear register, and the acknowledge one edge later
      - 2 SDFHx1
    * - clear from the register's QN
      - INVx1
-   * - clear and its complement to the reset branches and pins
-     - 2 BUFx4
-   * - ``event | clear`` at each counter's clock gate
-     - 5 AO22x1
+   * - the clear and its complement to 150 pins: a root for each polarity
+       and a leaf for each cluster of more than three loads
+     - 10 BUFx4
+   * - ``scan_en | clear`` at the counters' clock gates
+     - AO22x1
    * - bit 0 of each counter
-     - 5 AOI21x1 and 5 INVx1
+     - 5 AO22x1
 
 Drive
 ~~~~~
 
 The tree is sized at SS against the kit's limits: 320 ps of transition on
-every data pin, and 46 fF of load on an x1 output and 184 fF on a BUFx4. The
-clear register's QN drives the inverter, the BUFx4 of the complement and its
-chain successor's SI, about 3 fF of pins over some 40 um of wire. Each
-BUFx4 drives the inputs of the reset branches that move whole and the pins
-that move alone: 20 loads for the clear and 10 for its complement, each
-within 57 um. The branch buffers keep their own fanout. The wire figures of
-the routed layout are in ``runs/counter_clear.rst``.
-
-The register breaks the reset's path at the held copy's enable, which had
-+143 ps of setup at SS in release 1.0: the clear starts at a register on a
-``clk`` leaf, so its paths to the clock-gate enables and the counter bits
-take a full cycle from the register's output.
+every data pin, and 46 fF of load on an x1 output and 184 fF on a BUFx4.
+Loads are gathered from the farthest first into clusters within 20 um, at
+most 24 pins each, and each cluster gets the BUFx4 nearest to it; clusters
+of three pins or fewer hang on their polarity's root. The clear register's
+QN drives the inverter, the root of the complement and its chain
+successor's SI; the inverter drives the clear's root. The roots reach the
+far enable gates, up to 142 um away, and the leaves stay within 62 um of
+their loads. The clear starts at a register on a ``clk`` leaf, so its paths
+to the enables and the counter bits take a full cycle from the register's
+output. The figures of the routed layout are in ``runs/counter_clear.rst``.
 
 Routing
 ~~~~~~~
 
-Every other wire is held as special wiring while the changed nets alone are
-routed on Metal2 to Metal4 (``flow/txd/held_wires.py``,
-``flow/txd/clear_route.tcl``), then spliced back and checked by the router's
-rule check round them. Clock wires are widened by the coupling reach on
-Metal3 and Metal4 (0.126 um and 0.048 um) so that no changed wire comes
-within it there. On Metal2 and Metal1 they are not: the counters' and the
-held copy's pins sit beside the clock pins of their own flops, and with the
-clock wires widened there 180 pins had no way in. A routed shape on a held
-wire, or a rule violation on a changed net, frees the held signal nets that
-it names, and those on the cells within 0.5 um of it, for the next routing:
-the router then moves them too. The clock trees and supplies stay held; a
-violation against one becomes a routing blockage. At most eight routings.
+The router loads every wire of the 1.3 layout and routes only the nets that
+the change touches (``flow/txd/clear_route.tcl``). Every other net is marked
+do-not-touch and gives way only where a changed pin has no other way in.
+``flow/txd/clear_moved.py`` lists the nets that moved and fails on a clock
+net. A first approach held every other wire as special wiring in a scratch
+DEF, as the ties of release 1.3 were routed, with clock wires widened by the
+coupling reach: there 180 pins had no way in with Metal2 widened, and with
+Metal3 and Metal4 alone widened the router's rule check kept finding
+violations where changed pins sit beside held ones, after eight routings.
+In the full database the router sees every wire as its own and ends clean.
+The changed wires are not kept from clock wires by a clearance. Their
+effect on the clock tree is bounded by ``make clear-insertion`` and on hold
+by ``make clear-hold-compare``.
 
 Goals
 ~~~~~
 
-Nothing is added, removed, moved or resized. The clear register joins the
+Nothing is added, removed, moved or resized. The two spare flops join the
 nearest ``clk`` leaf, and that leaf net is routed anew. ``nets_rerouted``
-counts the nets that the change touches and the held nets that the routing
-frees, at most 550. The margins of release 1.3 stand, and hold at every
-corner and mode is compared with 1.3's (``make clear-hold-compare``).
+counts the nets that the change touches (475, of which 65 keep only their
+driver) and the held nets that give way, at most 500. The margins of
+release 1.3 stand, and hold at every corner and mode is compared with 1.3's
+(``make clear-hold-compare``).

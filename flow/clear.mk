@@ -132,12 +132,17 @@ clear-views clear-view-compare clear-abstract-check clear-tag-loop clear-slack-c
   clear-clock-tree: clear-layout
 	$(MAKE) --no-print-directory $(patsubst clear-%,%,$@) $(CLEAR_HANDOFF)
 
-# The clear register stands on a chain; the unused spare flops stand on none
+# The two used spare flops stand on chains, the unused ones on none, and the clk chains stay within 5% of
+# each other
 clear-scan-shift: clear-layout
 	$(MAKE) --no-print-directory scan-shift $(CLEAR_HANDOFF) RING_RESET_VALUES="$(ECO_RING_RESET_VALUES)" \
-	  SCAN_SPARE_FLOPS='spare_g*_flop'
-	grep -q -F '$(CLEAR_FLOP)' $(CLEAR_BUILD)/scan_shift/chains.txt \
-	  || { echo "clear-scan-shift: $(CLEAR_FLOP) is on no chain"; exit 1; }
+	  SCAN_SPARE_FLOPS='spare_g*_flop' | tee $(CLEAR_BUILD)/scan_shift.log; test $${PIPESTATUS[0]} -eq 0
+	@used=$$(grep -c 'SDFHx1' flow/txd/clear_spares.tsv); \
+	  grep -q "^spare flops on no chain, apart: $$((92 - used))$$" $(CLEAR_BUILD)/scan_shift.log \
+	  || { echo "clear-scan-shift: the unused spare flops are not the $$((92 - used)) off the chains"; exit 1; }; \
+	  awk '/^chain [0-9]+: scan_in.*clock clk,/ { n = $$6; if (min == "" || n < min) min = n; if (n > max) max = n } \
+	    END { printf "clear-scan-shift: %d used spare flops on chains, clk chains %d to %d flops\n", '$$used', min, max; \
+	      exit (max > 1.05 * min) }' $(CLEAR_BUILD)/scan_shift.log
 
 clear-xcheck: clear-src
 	$(MAKE) --no-print-directory xcheck $(CLEAR_HANDOFF)
@@ -196,7 +201,9 @@ clear-insertion: clear-clock-tree
 # and at QN (scripts/register_names.py, on a copy). The counters' clock gates are proved as enables, since the
 # clear opens them at the test enable, and both syntheses' stages guide the search. Then that synthesis against
 # the patched RTL; the first check again with one AND3 of the final netlist turned into an OR3, where it must
-# find the difference; and the 1.3 netlist against the patched RTL's synthesis, which must differ.
+# find the difference; and the 1.3 netlist against the patched RTL's synthesis, which must differ at the held
+# copy or the counters (the 1.3 netlist lacks the two new registers, so the checker may end undecided on the rest
+# while it lists those points as different).
 CLEAR_EQUIV_FAULT_CELL = $(ECO_EQUIV_FAULT_CELL)
 CLEAR_EQUIV = EQUIV_CLOCK_GATES=as_enables EQUIV_HINTS="$(CLEAR_BUILD)/synth/stages $(ECO_BUILD)/synth/stages" $(EQUIV_NETLISTS_RUN)
 clear_names = $(PYTHON) scripts/register_names.py $(CLEAR_BUILD)/synth/txd.v $(1) $(2) \
@@ -221,9 +228,10 @@ clear-equiv: clear-layout clear-synth
 	$(PYTHON) scripts/register_names.py $(CLEAR_BUILD)/synth/txd.v $(SPARE_LAYOUT)/final.v $(CLEAR_BUILD)/equiv_names/before.v
 	$(CLEAR_EQUIV) $(CLEAR_BUILD)/synth/txd.v $(CLEAR_BUILD)/equiv_names/before.v $(CLEAR_BUILD)/equiv_before \
 	  > $(CLEAR_BUILD)/equiv_before.log 2>&1; status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "clear-equiv: the 1.3 netlist differs from the patched RTL (exit 1)"; \
-	  else echo "clear-equiv: the 1.3 netlist against the patched RTL gave exit $$status, not 1"; exit 1; fi
-	@grep -h "differ" $(CLEAR_BUILD)/equiv_before/equiv.log | head -3 | cut -c1-300
+	  points=$$(grep -h 'points that differ' $(CLEAR_BUILD)/equiv_before/equiv.log | grep -o 'u_ring\.\(held\|g_counter\)[^ ,]*' | head -3); \
+	  if [ $$status -eq 1 ] || { [ $$status -eq 2 ] && [ -n "$$points" ]; }; then \
+	    echo "clear-equiv: the 1.3 netlist differs from the patched RTL's synthesis at $$points (exit $$status)"; \
+	  else echo "clear-equiv: the 1.3 netlist against the patched RTL's synthesis gave exit $$status and no difference at the counters"; exit 1; fi
 
 # LEAKAGE AND HOLD
 # Sign-off's power check of 1.4 at SS and FF in folders of their own; hold at every endpoint, mode and corner
@@ -252,7 +260,7 @@ clear-hold-compare:
 # SIGN-OFF OF RELEASE 1.4
 .PHONY: clear-signoff-run clear-signoff clear-ci
 .NOTPARALLEL: clear-signoff
-clear-signoff-run: clear-layout clear-views
+clear-signoff-run: clear-layout clear-views clear-synth
 	$(SIGNOFF) run $(CLEAR_CONFIG) -j 4 --out $(SIGNOFF_OUT)/txd-clear
 
 clear-signoff: clear-layout clear-tables clear-views clear-signoff-run clear-check clear-mask-check clear-mask-fault \

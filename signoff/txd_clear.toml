@@ -21,19 +21,13 @@ sdc = ["constraints/txd_shift.sdc"]
 
 # RELEASE 1.3 AS THE START
 # A metal-only change: every cell, fill included, keeps its master and place, and only the routing layers and
-# vias that the change uses may differ. The spares that the change uses leave their tie nets.
+# vias that the change uses may differ (Metal2 to Metal7 and V1 to V6).
 [frozen]
 start = "build/spare/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "layers"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8", "V9"]
-except = ["spare_g50_buf", "spare_g50_mux", "spare_g51_buf", "spare_g51_mux", "spare_g52_buf", "spare_g64_buf",
-  "spare_g64_mux", "spare_g65_buf", "spare_g65_mux", "spare_g66_buf", "spare_g78_buf", "spare_g78_flop",
-  "spare_g78_inv1", "spare_g78_mux", "spare_g79_buf", "spare_g79_flop", "spare_g79_mux", "spare_g80_buf",
-  "spare_g81_buf", "spare_g04_lo", "spare_g17_lo", "spare_g26_lo", "spare_g50_hi", "spare_g50_lo",
-  "spare_g51_hi", "spare_g51_lo", "spare_g52_lo", "spare_g64_hi", "spare_g64_lo", "spare_g65_hi",
-  "spare_g65_lo", "spare_g66_lo", "spare_g78_hi", "spare_g78_lo", "spare_g79_hi", "spare_g79_lo",
-  "spare_g80_lo", "spare_g81_lo"]
-reason = "the spares that the counter clear uses (flow/txd/clear_spares.tsv) leave their tie nets, tie nets of nearby groups take the reset pins that the change ties off, and the two spare flops join a clk leaf of the tree (doc/plan.rst, Counters cleared by the snapshot)"
+except = ["spare_g78_flop", "spare_g79_flop"]
+reason = "the clear register and the acknowledge one edge later are spare flops of release 1.3 that join a clk leaf of the tree (doc/plan.rst, Counters cleared by the snapshot, and flow/txd/clear_spares.tsv)"
 
 [[goal]]
 figure = "cells_added"
@@ -87,9 +81,11 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan mode the reset synchronizers pass the pin straight to the reset logic of every flop, and the tester keeps each pin stable around every rising edge of its clock (Interface, Scan test)"
 
+# The acknowledge reaches the ring through the register acknowledge_held, which the layout wires from the
+# spare flop of group 79 (flow/txd/clear_spares.tsv)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request", "u_ring.acknowledge", "u_ring.enable_register"]
+from = ["u_ring.request", "u_ring.acknowledge_held", "spare_g79_flop", "u_ring.enable_register"]
 reason = "snapshot request and acknowledge levels and the quasi-static enables, each through txd_sync"
 
 [[crossing]]

@@ -11,7 +11,7 @@ COUNTERS = 5
 BUFFER_LOADS = 24
 CLUSTER_UM = 20.0
 DIRECT_LOADS = 3
-TIE_LOADS = 4
+TIE_LOADS = 12
 BITS = 32
 
 
@@ -200,13 +200,20 @@ def main():
         reach = max(design.distance(name, n) for n in near) if near else 0.0
         used.append((name, design.cell(name), function, reach))
 
+    # A tie keeps at most TIE_LOADS loads, the plan's fanout: its own group's spares that stay unused and the
+    # reset pins that the change ties off
     tie_use = collections.Counter()
+    for group, cells in groups.items():
+        for kind in ("tie_hi", "tie_lo"):
+            if kind in cells:
+                tie_use[cells[kind]] = len(design.loads[design.output(cells[kind])])
 
     def tie_for(kind, near):
         best = None
         for group, cells in groups.items():
             tie = cells.get(kind)
-            if tie is None or tie_use[tie] >= TIE_LOADS:
+            freed = sum(1 for n, p, net in edits if inst[n][1].get(p) == design.output(tie)) if tie else 0
+            if tie is None or tie_use[tie] - freed >= TIE_LOADS:
                 continue
             distance = design.distance(tie, near)
             if best is None or distance < best[0]:
@@ -216,8 +223,6 @@ def main():
         tie_use[best[1]] += 1
         return design.output(best[1])
 
-    for gate, pin, sign in held_ties:
-        connect(gate, pin, tie_for("tie_lo" if sign > 0 else "tie_hi", gate))
 
     # CLEAR REGISTER
     # It takes capture | rst from the net that enabled the held copy's clock gate, joins the nearest clk leaf,
@@ -419,8 +424,7 @@ def main():
     for k, gate in enumerate(gates):
         for name, pin in enable_pins[k]:
             sign = polarity[design.net(name, pin)]
-            ties[(name, pin)] = tie_for("tie_lo" if sign > 0 else "tie_hi", name)
-            connect(name, pin, ties[(name, pin)])
+            ties[(name, pin)] = sign
         connect(gate, "SE", gate_open)
         event = design.net(gate, "ENA")
         bit0 = counter[(k, 0)]
@@ -471,6 +475,13 @@ def main():
             roots[root_buffer][1].append((buffer, "A"))
             index += 1
     buffers.update(roots)
+
+    # TIES
+    # Taken last, once every used spare has left its tie
+    for gate, pin, sign in held_ties:
+        connect(gate, pin, tie_for("tie_lo" if sign > 0 else "tie_hi", gate))
+    for (name, pin), sign in sorted(ties.items()):
+        connect(name, pin, tie_for("tie_lo" if sign > 0 else "tie_hi", name))
 
     # Every reset pin of the counters' logic now hangs on the clear, and no other pin does
     moved = {(name, pin): net for name, pin, net in edits}
