@@ -43,3 +43,10 @@ spare13_release_clean,signoff,12.5,0.0,0.6,,0,21070.9,patched RTL 82545 cells,"-
 spare_dev10,spare,11.4,0.0,2.1,,0,21070.9,patched RTL 82545 cells,"tie nets kept 0.4 um from two listed clock nets (one of them the wrong net): routed clean at the third routing, DEF 64598145...; sign-off setup +12.5 ps, hold +0.64 ps; hold against 1.1: 6 endpoints lose up to 0.03 ps at FF, texel[13] still; spare_cells.rst"
 spare_dev11,spare,11.4,0.0,2.1,,0,21070.9,patched RTL 82545 cells,"the gated clock of g_group[1].g_lane[0] and the leaf of current_block[309] kept clear: unmended DEF 3b8d031f..., 6 endpoints lose 0.010 to 0.013 ps at FF; hold step 6 RVT swaps, final DEF f97bbdb4...; sign-off --only slack setup +12.5 ps, hold +0.64 ps, hold against 1.1 PASS at FF, TT, SS; frozen PASS; spare_cells.rst"
 spare13_release_mended,signoff,12.5,0.0,0.6,,0,21070.9,patched RTL 82545 cells,"--release run on a clone whose build began empty at 1dbed2f, brought to 1aec011 before the spare stages and 3d35404 before the run (final DEF f97bbdb4..., unmended 3b8d031f..., both as on the other build): SIGNOFF PASS (30 checks); 1012 added, 0 removed or moved, 52 resized, 184 nets routed (the ties); 97.14 mW, leakage 2.2285 mW; IR 1.67%; hold against 1.1 PASS at FF, TT, SS; spare_cells.rst"
+clear_dev1,clear,,,,,180,21070.9,1.4 patched RTL 82211 cells,"changed nets routed alone among the held 1.3 wires as special wiring, clock wires widened by the coupling reach on Metal1 to Metal4: 180 changed pins had no way in (DRT-0073)"
+clear_dev2,clear,,,,,6,21070.9,1.4 patched RTL 82211 cells,"clock wires widened on Metal3 and Metal4 only: eight routings, each leaving 6 to 37 violations or touching shapes where changed pins sit beside held ones, with up to 319 held neighbours freed; stopped"
+clear_dev3,clear,-50.1,-171.1,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"changed nets routed in the full 1.3 database, every other net do-not-touch (6 gave way): 0 router violations; an AO22 (event | clear) ahead of each clock gate cost the counters' enables 50 ps, and reset branches moved whole after their other loads went to a nearby reset net cost u_fe's reset path 15 ps"
+clear_dev4,clear,-110.1,-206.3,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"enables' own gates take the clear; bit 0's event terms formed by spares beside the far event logic, 100 to 270 um of wire back to bit 0: -110 ps"
+clear_dev5,clear,0.3,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"enables keep the event alone, the clear opens the clock gates at their test enable, bit 0's AO22 beside the counter takes the event from the enable net; sign-off --only slack,electrical (clear-slack1): setup +6.2 ps at SS, hold +0.58 ps at FF; the counters' carry chains lose up to 16 ps to the held bits' new loads"
+clear_dev6,clear,2.5,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"the 25 held bits whose data gate serves them alone keep it with its reset pin tied: final DEF 87a6d3dd... on two builds; the spare check found five ties past the plan's fanout of 12"
+clear_dev7,clear,3.2,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"ties taken last within the fanout of 12: 19 spares, 407 nets routed, 13 held nets gave way, 0 router violations; final DEF aa0a7c77fdeaa661..."

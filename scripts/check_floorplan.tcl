@@ -425,12 +425,15 @@ proc reaches_port {net port} {
 }
 
 # The spare flops of release 1.3 (spare_gNN_flop) stand on no chain by the plan (doc/plan.rst, Spare cells);
-# scripts/spare_check.py holds them to that, and they are counted apart here
+# scripts/spare_check.py holds them to that, and they are counted apart here. A spare flop that a later
+# change wires in, its clock no longer on its group's tie, counts as a scan flop.
 set scan_flops 0
 set spare_flops 0
 foreach inst $std_cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    if {[string match spare_g*_flop [$inst getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match spare_g*_flop [$inst getName]] && $clock_net ne "NULL" \
+        && [string match spare_g* [$clock_net getName]]} {
       incr spare_flops
     } else {
       incr scan_flops
