@@ -213,6 +213,27 @@ it is not released. The 1.3 column below is the mended layout: the release
 run, and the own checks on the same build and on another build of the
 same layout.
 
+Release 1.4
+-----------
+
+Release 1.4 restarts the five event counters with every snapshot, so that
+each snapshot holds the events of one interval (``doc/interface.rst``,
+Snapshots), as a metal-only change of the 1.3 layout wired from its spares
+(``doc/plan.rst``, Counters cleared by the snapshot). The RTL and bench are
+those of 1.1 patched further by ``eco/clear_rtl.patch`` and
+``eco/clear_tb.patch``; the held copy loses its reset, a register ``clear``
+restarts the counters one ``clk`` edge after a capture or a core reset, and
+the acknowledge reaches the ring one edge later. Nineteen spares are used and
+31 reset pins are tied off; every cell, its master and its place, fill
+included, and the base layers are those of 1.3, and only Metal2 to Metal7
+and V1 to V6 differ (``make clear-mask-check``). ``make clear-layout`` builds
+it from the 1.3 database into ``build/clear/`` (two runs wrote the same final
+DEF, ``aa0a7c77fdeaa661...``), ``make clear-views`` writes its views to
+``build/clear/views/``, and ``make clear-signoff`` runs its sign-off
+(``signoff/txd_clear.toml``) and own checks. ``doc/integration.rst``
+(Release 1.4) has the driver's view, the spares left and the metal-only
+steps as run, and ``runs/counter_clear.rst`` the record.
+
 Figures by release
 ------------------
 

@@ -205,7 +205,8 @@ clear-insertion: clear-clock-tree
 # copy or the counters (the 1.3 netlist lacks the two new registers, so the checker may end undecided on the rest
 # while it lists those points as different).
 CLEAR_EQUIV_FAULT_CELL = $(ECO_EQUIV_FAULT_CELL)
-CLEAR_EQUIV = EQUIV_CLOCK_GATES=as_enables EQUIV_HINTS="$(CLEAR_BUILD)/synth/stages $(ECO_BUILD)/synth/stages" $(EQUIV_NETLISTS_RUN)
+CLEAR_EQUIV = EQUIV_CLOCK_GATES=as_enables EQUIV_HINTS="$(CLEAR_BUILD)/synth/stages $(ECO_BUILD)/synth/stages" \
+  $(subst EQUIV_BUDGET_S=1200,EQUIV_BUDGET_S=3600,$(EQUIV_NETLISTS_RUN))
 clear_names = $(PYTHON) scripts/register_names.py $(CLEAR_BUILD)/synth/txd.v $(1) $(2) \
 	  --map '$(CLEAR_FLOP)=u_ring.clear$$_SDFF_PP1_' '$(CLEAR_HELD_FLOP)=u_ring.acknowledge_held$$_DFF_P_' \
 	  --complement $(CLEAR_CHANGE)/complement.txt
@@ -257,6 +258,30 @@ clear-hold-compare:
 	@grep -E '^(hold|PASS|FAIL|error)' $(CLEAR_BUILD)/hold_compare.log; tail -n 1 $(CLEAR_BUILD)/hold_compare.log
 	$(PYTHON) scripts/pending_gate.py clear_ $(CLEAR_BUILD)/hold_compare.log signoff/pending
 
+# MARGINS
+# Setup at least CLEAR_SETUP_PS at SS in each mode and hold at least 0 at every corner and mode, read from the
+# sign-off run's timing; a miss passes only as a row of signoff/pending (clear_setup_*, clear_hold_*)
+CLEAR_SETUP_PS = 10
+.PHONY: clear-margins
+clear-margins:
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    table=$(SIGNOFF_OUT)/txd-clear/timing/$$mode/$$corner/sta.tsv; \
+	    test -s $$table || { echo "FAIL timing_$${mode}_$$corner: no sign-off timing in $$table"; continue; }; \
+	    if [ $$corner = SS ]; then \
+	      awk -F '\t' -v mode=$$mode -v limit=$(CLEAR_SETUP_PS) '$$1 == "slack" && $$2 == "max" && $$3 == "setup" { \
+	        ps = $$5 * 1000; if (worst == "" || ps < worst) { worst = ps; pin = $$6 } } \
+	        END { if (worst == "") { print "FAIL setup_SS_" mode ": no setup slack read"; exit } \
+	          printf "%s setup_SS_%s: %.1f ps at %s (at least %s)\n", (worst >= limit ? "PASS" : "FAIL"), mode, worst, pin, limit }' $$table; \
+	    fi; \
+	    awk -F '\t' -v mode=$$mode -v corner=$$corner '$$1 == "slack" && $$2 == "min" && $$3 == "hold" { \
+	      ps = $$5 * 1000; if (worst == "" || ps < worst) { worst = ps; pin = $$6 } } \
+	      END { if (worst == "") { print "FAIL hold_" corner "_" mode ": no hold slack read"; exit } \
+	        printf "%s hold_%s_%s: %.2f ps at %s\n", (worst >= 0 ? "PASS" : "FAIL"), corner, mode, worst, pin }' $$table; \
+	  done; \
+	done > $(CLEAR_BUILD)/margins.log; echo "END margins" >> $(CLEAR_BUILD)/margins.log; cat $(CLEAR_BUILD)/margins.log
+	$(PYTHON) scripts/pending_gate.py clear_ $(CLEAR_BUILD)/margins.log signoff/pending
+
 # SIGN-OFF OF RELEASE 1.4
 .PHONY: clear-signoff-run clear-signoff clear-ci
 .NOTPARALLEL: clear-signoff
@@ -266,7 +291,7 @@ clear-signoff-run: clear-layout clear-views clear-synth
 clear-signoff: clear-layout clear-tables clear-views clear-signoff-run clear-check clear-mask-check clear-mask-fault \
   clear-tag-loop clear-slack-compare clear-ports clear-view-compare clear-abstract-check clear-vt-share clear-insertion \
   clear-clock-spread clear-scan-shift clear-xcheck clear-floorplan-check clear-equiv spare-corner-runs clear-corner-runs \
-  clear-leakage clear-hold-compare
+  clear-leakage clear-hold-compare clear-margins
 	@echo "release 1.4 sign-off command and own checks passed"
 
 # CI: the stage needs the 1.3 database, which CI does not build
