@@ -1093,7 +1093,8 @@ Goals
 
 Nothing is added, removed, moved or resized. The two spare flops join the
 nearest ``clk`` leaf, and that leaf net is routed anew. ``nets_rerouted``
-counts the nets that the change touches (475, of which 65 keep only their
-driver) and the held nets that give way, at most 500. The margins of
+counts the nets that the change touches and the held nets that give way:
+472 and 13 in the released layout (65 of the 472 keep only their driver),
+485 against a goal of at most 500. The margins of
 release 1.3 stand, and hold at every corner and mode is compared with 1.3's
 (``make clear-hold-compare``).

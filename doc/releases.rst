@@ -234,6 +234,20 @@ DEF, ``aa0a7c77fdeaa661...``), ``make clear-views`` writes its views to
 (Release 1.4) has the driver's view, the spares left and the metal-only
 steps as run, and ``runs/counter_clear.rst`` the record.
 
+Release 1.4 is not signed off. Sign-off's ``--release`` run ``clear14_release``
+(``runs/counter_clear.rst``, The release run) on commit ``8b4ecdc`` gave
+SIGNOFF FAIL with 28 checks passed, every goal met, and two failed:
+``record``, since the ``--record`` run that writes its rows has not been made
+(``txd-clear:record``), and ``equiv``, which pairs registers by name and finds no partner for the
+two spare flops, the counters' bit 0 and the held bits that hold the
+complement; that fault of the command is the row ``txd-clear:equiv``. The
+layout also keeps +8.9 ps of setup at SS against the margin of +10 ps
+(``clear_setup_SS_func``), 206 endpoints under 10 ps of hold at FF lose up
+to 0.20 ps against 1.3 (``clear_hold_func_*``, ``clear_hold_shift_*``), and
+the own proof of the final netlist against the synthesis stays undecided on
+the released layout (``clear_equiv``). Release 1.3 stays the latest
+signed-off release.
+
 Figures by release
 ------------------
 
@@ -245,12 +259,14 @@ Figures by release
      - 1.1
      - 1.2
      - 1.3
+     - 1.4
      - Source
    * - Cells added, removed, resized, moved
      - \-
      - 207, 0, 0, 0 (goals: at most 800 added, none moved)
      - 0, 0, 55,137, 0 (goals: none added, removed or moved)
      - 1,012, 0, 52, 0 (goals: at most 1,012 added, none removed or moved)
+     - 0, 0, 0, 0 (goals: none); nets rerouted 485 (goal: at most 500)
      - sign-off ``frozen``, ``goals``
    * - Cells swapped: SLVT to LVT, SLVT to RVT, LVT to RVT
      - \-
@@ -258,6 +274,7 @@ Figures by release
      - 6,154, 2,072, 46,911 (3,561 of them registers)
      - 0, 0, 52 (46 for input hold, none a register; 6 in the hold step,
        three of them registers)
+     - 0, 0, 0
      - ``build/power/recovery/reports/swaps.tsv``,
        ``build/spare/finish/reports/hold_swaps.tsv``,
        ``build/spare/hold/reports/hold_swaps.tsv``
@@ -266,6 +283,7 @@ Figures by release
      - 13.8%, 86.2%, 0
      - 4.7%, 41.1%, 54.2%
      - 4.6%, 40.6%, 54.8%, spares counted
+     - 4.6% SLVT, spares counted
      - ``make vt-share``, ``eco-vt-share``, ``power-vt-share``,
        ``spare-vt-share``
    * - Synthesized cells, registers
@@ -273,18 +291,21 @@ Figures by release
      - 82,476, 21,817
      - 82,476, 21,817
      - 82,476, 21,817
+     - 82,211, 21,819 (the patched RTL)
      - sign-off ``design``
    * - Setup at SS func and shift, hold at FF (ps)
      - +21.5, +208.0, +0.6
      - +21.5, +116.8, +0.6
      - +12.5, +33.6, +0.6
      - +12.5, +33.6, +0.6
+     - +8.9, +48.6, +0.6
      - sign-off ``slack``
    * - Tag loop at SS, sign-off's extraction (ps)
      - +58.3
      - +60.6
      - +49.5
      - +49.5
+     - +49.4
      - ``make tag-loop``, ``eco-tag-loop``, ``power-tag-loop``,
        ``spare-tag-loop``
    * - Bench: hit texels per cycle, fill texels per lane cycle, hit latency
@@ -292,26 +313,31 @@ Figures by release
      - 16, 1.0, 5
      - 16, 1.0, 5
      - 16, 1.0, 5
+     - 16, 1.0, 5 (the 1.4 bench)
      - sign-off ``bench``, ``goals``
    * - Power at TT: total, internal, switching, leakage (mW)
      - 97.6
      - 97.59, 63.12, 8.12, 2.349
      - 97.14, 62.85, 8.06, 2.229
      - 97.14, 62.85, 8.06, 2.229
+     - 97.14, 62.85, 8.07, 2.228 (the run's instance table, banks at 24.0 mW)
      - sign-off ``power``
    * - Power at TT: clock, sequential, combinational, banks (mW)
      - \-
      - 7.02, 9.46, 5.10, 76.01
      - 7.01, 9.37, 4.75, 76.01
      - 7.01, 9.37, 4.75, 76.01
+     - not read for 1.4
      - sign-off ``power``
    * - Standard-cell leakage at SS and TT (uW), banks apart
      - \-
      - 2,160.7 and 286.8
      - 1,296.2 and 166.1 (60.0% and 57.9% of 1.1; target 60%)
      - 1,297.2 and 166.1, spares 1.23 and 0.09 (limit 1,309 at SS)
+     - 1,300.6 and 166.0 (limit 1,309 at SS)
      - ``make power-leakage``, ``spare-leakage``
    * - Banks' leakage, every corner (uW, typical view, estimate)
+     - 2,062.4
      - 2,062.4
      - 2,062.4
      - 2,062.4
@@ -322,12 +348,14 @@ Figures by release
      - 1.68%
      - 1.67%
      - 1.67%
+     - 1.67%
      - sign-off ``ir``
    * - Mutants caught, lines, branches
      - 90%, 99.7%, 98.9%
      - 90%, 99.7%, 99.4%
      - 90%, 99.7%, 99.4% (the 1.1 bench)
      - 90%, 99.7%, 99.4% (the 1.1 bench)
+     - 90%, 99.65%, 99.17% (the 1.4 bench)
      - sign-off ``mutants``, ``coverage``
    * - Equivalence
      - the finished netlist equal to the RTL
@@ -335,6 +363,11 @@ Figures by release
        register, and that synthesis equal to the patched RTL
      - as for 1.1, with a planted fault found
      - as for 1.2, with a planted fault found
+     - the synthesis equal to the patched RTL and a planted fault found;
+       the final netlist of an earlier 1.4 layout equal to that synthesis,
+       register by register, that of the released layout undecided on 24 to
+       28 lane points within the budget; sign-off's ``equiv`` fails on its
+       pairing of registers by name (``txd-clear:equiv``)
      - sign-off ``equiv``, ``rtl``; ``make equiv``, ``eco-equiv``,
        ``power-equiv``, ``spare-equiv``
 

@@ -90,10 +90,60 @@ clock net, and the rule check round the changed nets found nothing::
 ``make clear-mask-check`` found Metal2 to Metal7 and V1 to V6 changed and no other layer; the swapped-Vt copy of
 the 1.3 GDS failed it on ``98/0 LVT`` alone.
 
+The release run
+---------------
+
+``signoff run signoff/txd_clear.toml --release -j 4`` (run ``clear14_release``) ran on a clone whose build folder
+began empty at ``1dbed2f`` for release 1.3, rebuilt 1.3 after this release's comment-only changes to its files
+(final DEF ``f97bbdb4a77aa53e...`` again), and built 1.4 at commit ``8b4ecdc`` (final DEF ``aa0a7c77...``, the
+same as the main build's). Before it, a run on ``56f1906`` was stopped: ``[frozen]`` named ``layers`` under
+``keep``, and ``crossings`` found the acknowledge's new spare flop unlisted; a probe of ``frozen`` then showed that
+``except`` may name only what a kept item fails on (the two flops).
+
+Its checks, as the run printed them::
+
+  PASS  frozen       13 of 13 items passed
+  PASS  crossings    9 of 9 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  power        4 of 4 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  FAIL  equiv        4 of 6 items passed, 5806 s
+          fail registers: 400 of 21726 registers' next states differ from the synthesised netlist: u_ring.copy[0][0], ...
+          note: 93 registers of the final netlist have no partner: spare_g78_flop, spare_g79_flop, u_ring.copy_valid, ...
+
+lock, placement, size, grid, structure, design, lvs, macros, parasitics, corners, coverage, exceptions,
+constrained, clocks and sdc passed as well; antenna and rebuilt had nothing to judge.
+
+  PASS  rtl          7 of 7 items passed, 6404 s
+          note: not a full proof: 865 of 73310 compare points rest on 20000 random cycles
+  PASS  goals        11 of 11 items passed
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for txd-clear: run once with --record, and commit it
+  SIGNOFF FAIL txd-clear (not signed off): 28 passed; failed: equiv, record; not applicable: antenna, rebuilt, levels, faults
+
+Goals and figures: cells added, removed, resized and moved 0; ``nets_rerouted`` 485 (at most 500); power at TT
+97.145 mW (at most 97.20), leakage 2.2284 mW (at most 2.235); setup at SS +8.9 ps in func and +48.6 ps in shift;
+hold at FF +0.62 ps, at TT +6.0 ps, at SS +12.8 ps; IR drop 1.67%; DRC 0 in sign-off's windows; router
+violations 0; wire length 874,784 um. The ``--record`` run that writes the txd-clear rows into
+``runs/signoff.csv`` has not been made, so ``record`` fails (row ``txd-clear:record``).
+
+Sign-off's ``equiv`` pairs registers by name. The two spare flops stand for ``u_ring.clear`` and
+``u_ring.acknowledge_held``, and bit 0 of each counter and the held bits carry another synthesis suffix or hold the
+complement, so 93 registers on each side find no partner and the registers that they feed read as different. The
+row ``txd-clear:equiv`` lists it as a fault of the command; ``make clear-equiv`` stands in (below).
+
+
 Own checks
 ----------
 
-On the main build's layout ``aa0a7c77fdeaa661...``:
+On the release clone's build, whose layout (``aa0a7c77fdeaa661...``) equals the main build's, with the release
+run's folder; ``clear-equiv`` also on the main build:
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +158,53 @@ On the main build's layout ``aa0a7c77fdeaa661...``:
    * - ``clear-mask-check``, ``clear-mask-fault``
      - PASS; the fault is found
    * - ``clear-equiv``
-     - final netlist EQUIVALENT to the patched RTL's synthesis, register by register; that synthesis EQUIVALENT
-       to the patched RTL; the planted fault found (exit 1); the 1.3 netlist differs at
-       ``u_ring.held[4][5]`` (exit 2, undecided on the rest)
+     - the patched RTL's synthesis EQUIVALENT to the patched RTL; the planted fault found (exit 1); the 1.3
+       netlist differs at ``u_ring.held[4][5]`` (exit 2, undecided on the rest). The final netlist of
+       ``clear_dev6`` was EQUIVALENT to the synthesis, register by register, in under four minutes; that of the
+       released layout left 24 to 28 lane points undecided within 1,200 s and 3,600 s on the loaded machine
+       (``g_group[0].g_lane[1].u_lane.stage2_weight``), so the check FAILS on the released layout.
    * - ``clear-scan-shift``
      - PASS: 17 chains, 0 wrong bits; both used flops on ``clk`` chains, 90 unused off them; ``clk`` chains
        1,351 to 1,357 flops
-   * - ``clear-route-gate``, ``clear-xcheck``
+   * - ``clear-route-gate``, ``clear-xcheck``, ``clear-abstract-check``
      - PASS
+   * - ``clear-view-compare``
+     - PASS, 0 faults at SS, TT and FF in both modes
+   * - ``clear-insertion``
+     - PASS: every clock's insertion within 0.1 ps of 1.3's at every corner and mode; clock-path slew 71.5 ps
+       at SS (limit 80)
+   * - ``clear-ports``, ``clear-slack-compare``
+     - PASS: port paths in the flow's and sign-off's readings equal; flow against sign-off at SS 3.2 and 8.9
+       ps in func
+   * - ``clear-tag-loop``
+     - PASS: +49.4 ps at SS (at least 40)
+   * - ``clear-leakage``
+     - PASS: standard cells at SS 1,300.57 uW (1.3: 1,297.17, limit 1,309), at TT 165.96 uW (1.3: 166.14)
+   * - ``clear-floorplan-check``
+     - PASS: 17 chains, 21,819 flops, 90 spare flops apart (the check now counts a spare flop whose clock has
+       left its tie as a scan flop; not yet seen to fail on a wired flop left off the chains)
+   * - ``clear-vt-share``
+     - PASS: SLVT 4.63% (limit 28%)
+   * - ``clear-margins``
+     - setup at SS +8.9 ps in func (margin +10 ps missed, own row ``clear_setup_SS_func``) and +48.6 ps in
+       shift; hold +0.62 ps at FF, +6.00 at TT, +12.79 at SS
+   * - ``clear-hold-compare``
+     - FAIL, held to the own rows ``clear_hold_func_*`` and ``clear_hold_shift_*``: worst hold +0.64 to +0.62 ps
+       at FF; 206 endpoints under 10 ps at FF and 11 at TT lose more than 0.01 ps against 1.3, up to 0.20 ps,
+       most of them behind the gated clock of ``g_group[0].u_buffer``
+
+The hold losses come from wires, not cells: no cell changed, no clock net was rerouted but the leaf that the two
+spare flops joined, and that leaf does not feed the clocks of the endpoints that lose most. The changed wires run
+on Metal2 to Metal7 without a clearance from clock wires, and the clear's roots and the ties of the far enable
+gates cross the block beside clock trunks. Keeping the changed nets from the trunks on Metal4 to Metal7 by the
+coupling reach, as release 1.3 keeps its ties, is the next try.
+
+What went unchecked
+-------------------
+
+- The changed wires keep no clearance from clock wires (see Routing in ``doc/plan.rst``); their effect is
+  measured only through the hold comparison and the insertion comparison.
+- The floorplan check's new counting of wired spare flops was not seen to fail on a bad input.
+- The simulation of the changed cone used before the layouts is a probe outside the flow; ``make clear-equiv``
+  is the check that stands.
+- DRC runs on sign-off's windows as in earlier releases, not on the whole GDS.

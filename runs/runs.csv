@@ -50,3 +50,4 @@ clear_dev4,clear,-110.1,-206.3,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"enabl
 clear_dev5,clear,0.3,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"enables keep the event alone, the clear opens the clock gates at their test enable, bit 0's AO22 beside the counter takes the event from the enable net; sign-off --only slack,electrical (clear-slack1): setup +6.2 ps at SS, hold +0.58 ps at FF; the counters' carry chains lose up to 16 ps to the held bits' new loads"
 clear_dev6,clear,2.5,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"the 25 held bits whose data gate serves them alone keep it with its reset pin tied: final DEF 87a6d3dd... on two builds; the spare check found five ties past the plan's fanout of 12"
 clear_dev7,clear,3.2,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"ties taken last within the fanout of 12: 19 spares, 407 nets routed, 13 held nets gave way, 0 router violations; final DEF aa0a7c77fdeaa661..."
+clear14_release,signoff,8.9,0.0,0.6,,0,21070.9,1.4 patched RTL 82195 cells,"--release run on the clone of 8b4ecdc (final DEF aa0a7c77...): SIGNOFF FAIL, 28 passed; equiv fails on its pairing of registers by name (93 without partner each side, 400 next states read as different), record has no txd-clear row; goals met: 0 cells added, removed, resized or moved, 485 nets rerouted, 97.145 mW, leakage 2.2284 mW; IR 1.67%, DRC 0, rtl passed with 865 points on random cycles"
