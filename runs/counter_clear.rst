@@ -199,6 +199,12 @@ on Metal2 to Metal7 without a clearance from clock wires, and the clear's roots 
 gates cross the block beside clock trunks. Keeping the changed nets from the trunks on Metal4 to Metal7 by the
 coupling reach, as release 1.3 keeps its ties, is the next try.
 
+CI
+--
+
+``.ci/run`` with an empty HOME on a new clone of ``5ec6abd`` ended CI EXIT 0 after about 35 minutes, the release 1.4
+bench (``make clear-bench``) included.
+
 What went unchecked
 -------------------
 
