@@ -88,4 +88,5 @@ max = 7
 
 [[goal]]
 figure = "die_area_um2"
+min = 39994
 max = 39995
