@@ -48,8 +48,10 @@ floorplan-gate: place
 	-TXD_BUILD=$(TXD_BUILD) openroad -exit scripts/check_floorplan.tcl > $(TXD_BUILD)/place/floorplan_check.log 2>&1
 	$(PYTHON) scripts/pending_gate.py floorplan_ $(TXD_BUILD)/place/floorplan_check.log signoff/pending
 
-# CI: bench, the flow at full size, early sign-off and the floorplan targets, the release 1.1 ECO's bench and stage, and the release 1.4 bench
-ci: model-check bench-mutants early floorplan-gate route-gate equiv eco-bench-mutants eco-route-gate clear-bench
+# CI: bench, the flow at full size, early sign-off, the floorplan targets and the frozen outline, the release 1.1
+# ECO's bench and stage, and the release 1.4 bench
+ci: model-check bench-mutants early floorplan-gate outline-check outline-fault route-gate equiv eco-bench-mutants \
+  eco-route-gate clear-bench
 
 clean:
 	rm -rf build/txd build/signoff build/protocol

@@ -575,8 +575,12 @@ Floorplan
 
 The die is an L. The texture address unit fills a notch at the north-east
 corner, 40% of the bounding box's width and half its height, and no rows,
-grid or cells are placed there. The outline follows the synthesized area at
-62% utilization of the L, scan flops included, at the plan's aspect ratio:
+grid or cells are placed there. The outline was sized at RTL freeze for 62%
+utilization of the L by the synthesized cells, scan flops included, and is
+frozen. ``flow/txd/config.tcl`` holds it as 4,396 sites by 624 rows, with
+the notch's inner corner at site 2,638 and row 312, and every other figure of
+the floorplan follows from these. ``scripts/check_floorplan.tcl`` fails a
+placed or routed DEF whose die area is any other L:
 
 .. list-table::
    :header-rows: 1

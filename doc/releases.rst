@@ -72,7 +72,7 @@ its testbench runs, and the project's own checks on the same build.
        hold buffers
      - sign-off ``size``, ``scripts/cell_causes.py``
    * - Die area
-     - <= 39,995 um2 bounding box
+     - 39,994 to 39,995 um2 bounding box
      - 39,994 um2
      - sign-off ``goals``
    * - SLVT share

@@ -25,7 +25,7 @@ endef
 # stage_run FOLDER, INPUTS, VERSION, COMMAND
 stage_run = $(call stage_in,$(TXD_BUILD),$(1),$(2),$(3),$(4))
 
-.PHONY: synth floorplan place cts route eco finish floorplan-check picture
+.PHONY: synth floorplan place cts route eco finish floorplan-check outline-check outline-fault picture
 
 synth:
 	$(call stage_run,synth,$(RTL_FILES) design.json constraints/txd_func.sdc $(SYNTH_TOOL_FILES),$(SYNTH_TOOL_VERSION),$(SYNTH_RUN))
@@ -33,7 +33,7 @@ synth:
 
 floorplan: synth
 	$(call stage_run,floorplan,$(FLOW_COMMON) $(PNR_TOOL_FILES) flow/txd/floorplan.tcl flow/txd/pdn.tcl flow/txd/scan.tcl \
-	  $(TXD_BUILD)/synth/txd.v $(TXD_BUILD)/synth/results.txt $(TXD_BUILD)/synth/counts.txt,$(PNR_TOOL_VERSION),$(PNR_RUN) flow/txd/floorplan.tcl)
+	  $(TXD_BUILD)/synth/txd.v $(TXD_BUILD)/synth/counts.txt,$(PNR_TOOL_VERSION),$(PNR_RUN) flow/txd/floorplan.tcl)
 
 place: floorplan
 	$(call stage_run,place,$(FLOW_COMMON) $(PNR_TOOL_FILES) flow/txd/place.tcl flow/txd/scan.tcl \
@@ -77,6 +77,24 @@ finish: eco
 # Floorplan and scan targets, held on the placed DEF
 floorplan-check: place
 	TXD_BUILD=$(TXD_BUILD) openroad -exit scripts/check_floorplan.tcl
+
+# The routed DEF against the frozen outline, notch and pin sides of flow/txd/config.tcl
+OUTLINE_ITEMS = outline notch pins
+outline-check: finish
+	CHECK_DEF=$(TXD_BUILD)/layout/final.def CHECK_ONLY="$(OUTLINE_ITEMS)" TXD_BUILD=$(TXD_BUILD) \
+	  openroad -exit scripts/check_floorplan.tcl > $(TXD_BUILD)/layout/outline_check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|END)' $(TXD_BUILD)/layout/outline_check.log; test $$status -eq 0
+
+# The same check on a copy of the routed DEF whose outline is one site wider, where it must fail on the outline
+outline-fault: finish
+	@mkdir -p $(TXD_BUILD)/outline_fault
+	$(PYTHON) scripts/widen_outline.py $(TXD_BUILD)/layout/final.def $(TXD_BUILD)/outline_fault/final.def
+	-CHECK_DEF=$(TXD_BUILD)/outline_fault/final.def CHECK_ONLY="$(OUTLINE_ITEMS)" TXD_BUILD=$(TXD_BUILD) \
+	  openroad -exit scripts/check_floorplan.tcl > $(TXD_BUILD)/outline_fault/outline_check.log 2>&1
+	grep -E '^(PASS|FAIL|END)' $(TXD_BUILD)/outline_fault/outline_check.log
+	grep -q '^FAIL outline:' $(TXD_BUILD)/outline_fault/outline_check.log
+	grep -q '^END check_floorplan: [1-9]' $(TXD_BUILD)/outline_fault/outline_check.log
+	@echo "outline fault found"
 
 picture: finish
 	@mkdir -p $(TXD_BUILD)/pictures

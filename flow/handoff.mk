@@ -208,5 +208,5 @@ signoff-run: finish views
 	$(SIGNOFF) run $(CONFIG) -j 4 --out $(SIGNOFF_RUN_OUT)
 
 signoff: finish views signoff-run tag-loop slack-compare view-compare abstract-check vt-share clock-tree scan-shift xcheck \
-  floorplan-check equiv
+  floorplan-check outline-check outline-fault equiv
 	@echo "sign-off command and own checks passed"

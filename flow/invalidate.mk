@@ -108,9 +108,9 @@ eco-xcheck: eco-src
 # The targets are those of the placed design. The ECO has no placed stage and moves and removes no cell, so its
 # placed design is the released placed DEF with every cell that the ECO adds, at the place that the ECO gives it
 # (its routed DEF against the released routed DEF). The added flops are stitched into the chains only in the
-# routed DEF, so the chains and the routing layers are judged there. Each miss is held to signoff/pending under
-# eco_floorplan_
-ECO_FLOORPLAN_ROUTED_ITEMS = scan layers
+# routed DEF, so the chains, the routing layers and the outline are judged there. Each miss is held to
+# signoff/pending under eco_floorplan_
+ECO_FLOORPLAN_ROUTED_ITEMS = scan layers outline
 eco-floorplan-check: eco-layout
 	-CHECK_ADDED_DEF=$(ECO_LAYOUT)/final.def CHECK_BASE_DEF=$(TXD_BUILD)/layout/final.def \
 	  CHECK_EXCEPT="$(ECO_FLOORPLAN_ROUTED_ITEMS)" TXD_BUILD=$(TXD_BUILD) openroad -exit scripts/check_floorplan.tcl \

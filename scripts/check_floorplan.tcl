@@ -123,9 +123,39 @@ set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_
   - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 
 # OUTLINE
-set die [$block getDieArea]
-set outline_ok [expr {abs([um [$die xMax]] - $die_width) < 0.01 && abs([um [$die yMax]] - $die_height) < 0.01}]
-verdict outline $outline_ok [format "die %.3f x %.3f um, config %.3f x %.3f um" [um [$die xMax]] [um [$die yMax]] $die_width $die_height]
+# The DEF's DIEAREA, read as text, must be the frozen L of the flow's settings point for point: the bounding
+# box and the notch's inner corner
+proc def_die_area {path} {
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^DIEAREA\s} $line]} {
+      close $channel
+      if {![regexp {^DIEAREA((?:\s+\(\s*-?[0-9]+\s+-?[0-9]+\s*\))+)\s*;\s*$} $line -> points]} {
+        puts "FAIL outline: unparsed DIEAREA line in $path: $line"
+        exit 1
+      }
+      return [regexp -all -inline -- {-?[0-9]+} $points]
+    }
+  }
+  close $channel
+  puts "FAIL outline: no DIEAREA in $path"
+  exit 1
+}
+# The writer may start the polygon at any corner and go either way round, so the corners are compared as a set
+proc corner_set {values} {
+  set corners {}
+  foreach {x y} $values {
+    lappend corners [list $x $y]
+  }
+  lsort -unique $corners
+}
+set frozen_outline [lmap value [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] {
+  expr {round($value * $units)}
+}]
+set die_points [def_die_area $def]
+verdict outline [expr {[llength $die_points] == 12 && [corner_set $die_points] eq [corner_set $frozen_outline]}] \
+  [format "DIEAREA %s against the frozen L %s (%.3f x %.3f um, notch corner at (%.3f, %.3f) um)" \
+  $die_points $frozen_outline $die_width $die_height $notch_x $notch_y]
 
 # CELLS
 set cell_area 0.0

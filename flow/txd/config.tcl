@@ -24,43 +24,31 @@ set sdc_func [file join $flow_root constraints txd_func.sdc]
 set sdc_shift [file join $flow_root constraints txd_shift.sdc]
 
 # FLOORPLAN
-# The first outline is 220 x 156 um, sized for 62% utilization of the L. Until the outline is frozen it scales
-# with the synthesized area, scan flops included, at the same aspect and utilization.
-set outline_frozen 0
-set outline_width 220.0
-set outline_height 156.0
+# The outline is frozen (doc/plan.rst, RTL freeze): an L in a bounding box of 4,396 sites by 624 rows,
+# 237.384 x 168.480 um, less the notch at the north-east corner, whose inner corner lies at site 2,638 and
+# row 312, (142.452, 84.240) um. The regions, the bank row and the pin rows follow from these four figures.
+set site_width 0.054
+set row_height 0.270
+set die_sites 4396
+set die_rows 624
+set notch_sites 2638
+set notch_rows 312
+set die_width [expr {$die_sites * $site_width}]
+set die_height [expr {$die_rows * $row_height}]
+set notch_x [expr {$notch_sites * $site_width}]
+set notch_y [expr {$notch_rows * $row_height}]
+# The outline holds the synthesized cells, scan flops included, at 62% of the L. Taps, port and slew buffers
+# and the first timing repair add about five points at placement.
 set target_utilization 0.62
-# Taps, port and slew buffers and the first timing repair add about five points at placement
 set utilization_margin 0.06
 # The regions are sized so that their units' synthesized cells fill region_fill of them. Scan, port buffers,
 # the tree and repair come on top, and the placed regions are held to a budget derived from the routed layout
 # (doc/plan.rst, Floorplan)
 set region_fill 0.70
 set region_utilization_limit 0.75
-set notch_width_share 0.4
-set notch_height_share 0.5
-set site_width 0.054
-set row_height 0.270
 set core_margin 1.08
 set scan_flop_growth 0.0729                ;# SDFHx1 over DFFHQNx1, um2
 set macro_count 16
-
-if {!$outline_frozen && [file exists [file join $flow_build synth results.txt]]} {
-  set channel [open [file join $flow_build synth results.txt]]
-  set results [read $channel]
-  close $channel
-  regexp -line {^area\s+(\S+)} $results -> synthesized_area
-  regexp -line {^registers\s+(\S+)} $results -> synthesized_registers
-  set placed_area [expr {$synthesized_area + $synthesized_registers * $scan_flop_growth}]
-  set outline_area [expr {$outline_width * $outline_height * (1.0 - $notch_width_share * $notch_height_share)}]
-  set scale [expr {sqrt($placed_area / $target_utilization / $outline_area)}]
-  set outline_width [expr {$outline_width * $scale}]
-  set outline_height [expr {$outline_height * $scale}]
-}
-set die_width [expr {round($outline_width / (4 * $site_width)) * 4 * $site_width}]
-set die_height [expr {round($outline_height / (4 * $row_height)) * 4 * $row_height}]
-set notch_x [expr {round($die_width * (1.0 - $notch_width_share) / (2 * $site_width)) * 2 * $site_width}]
-set notch_y [expr {round($die_height * (1.0 - $notch_height_share) / (2 * $row_height)) * 2 * $row_height}]
 
 # Bank row: eight facing pairs along the top of the south arm, pins toward an 8 um channel
 set bank_width 8.36
