@@ -143,8 +143,9 @@ i of ``tex_data`` holds the texel at (x_i, y_i) of the block at ``req_key``
 decoded with footprint ``req_footprint``, when mask bit i is set, and zero
 otherwise. Decoding follows :doc:`decoding` (unorm8, illegal blocks opaque
 magenta). A masked slot whose coordinate lies outside the footprint returns
-an undefined texel, and the rest of the response is unaffected. A request
-with an empty mask is looked up like any other and returns all zeros.
+an undefined texel and counts in the conflict rule like any other masked
+slot, and the rest of the response is unaffected. A request with an empty
+mask is looked up like any other and returns all zeros.
 
 The order of responses is free, between any two requests, including two of
 one key. IDs need not be unique, and the block does not read them.
@@ -154,7 +155,7 @@ each bank (any 4x4 window is conflict-free), to an entry that is valid at its
 lookup. Without back-pressure on the texel output, its ``tex_valid`` rises at
 most 7 cycles after the edge that accepted it, and 5 cycles when nothing else
 competes. Conflict-free hits at full rate with ``tex_ready`` high return 16
-texels per cycle.
+texels per cycle. The latency of a miss is free.
 
 The key and footprint together name a cache entry: the same key with two
 footprints occupies two entries and is fetched twice.
@@ -240,17 +241,19 @@ run is the next packet's header.
      - ENABLE
      - read, write
      - 0
-     - bits 4 to 0 enable the hit, miss, merge, conflict and
-       dropped-response counters
+     - counter enables: bit 0 hit, bit 1 miss, bit 2 merge, bit 3
+       conflict, bit 4 dropped response; bits 7 to 5 read zero and ignore
+       writes
    * - 0x01
      - SNAPSHOT
      - read, write
      - 1
      - a write requests a snapshot of all counters and is ignored while one
        is in progress. A read returns bit 0 set once the last snapshot is
-       complete, which after a reset of either domain alone can take a few
-       cycles. From release 1.4 the snapshot also restarts the counters
-       (see Snapshots).
+       complete, which after a core reset alone can take a few cycles (see
+       Resets); after a ring reset alone it reads 1 from the ring's edge N.
+       Bits 7 to 1 read zero. From release 1.4 the snapshot also restarts
+       the counters (see Snapshots).
    * - 0x02
      - INVALIDATE
      - read, write
@@ -305,6 +308,12 @@ and count in the core domain while enabled:
    * - drop
      - block responses dropped because their tag had no fetch outstanding
 
+With A the edge that accepts a request and E the edge that accepts a block
+response, a lookup, first or repeated, counts at the edge that ends it (A + 1
+for a request that S1, the lookup stage of :doc:`plan`, takes at once), a
+conflict at the edge after its request's first pass enters the bank input
+registers (A + 3 for a hit that does not wait), and a drop at E + 2.
+
 With all counters enabled, hit + merge + miss equals the number of accepted
 requests once all are answered. From release 1.4 this holds for the sum of
 the snapshots taken since the core's reset (see Resets for the counts that
@@ -321,8 +330,10 @@ capture edge P. The held copy in the core takes every counter's value, and
 the acknowledgement crosses back to the ring, which copies the held values
 and then reads SNAPSHOT as 1. From release 1.4 the acknowledgement leaves
 the core at edge P + 1, together with the new held copy, so the ring never
-copies it early, at any ``clk`` period. HIT to DROP return that copy until the next
-snapshot is copied or a ring reset clears it.
+copies it early, at any ``clk`` period, and SNAPSHOT reads 1 from the second
+``ring_clk`` edge after P + 1 (one more when the synchronizer's first stage
+goes metastable). HIT to DROP return that copy until the next snapshot is
+copied or a ring reset clears it.
 
 In releases 1.0 to 1.3 the counters run on, a snapshot holds their values
 at the capture, and software takes the difference of two snapshots modulo
@@ -353,7 +364,7 @@ Nothing but a core reset clears the store in release 1.0. Release 1.1 adds
 an invalidation, so that requests after a rewrite of texture memory are
 answered from the new data. A write of any value to INVALIDATE (0x02)
 sets the register to 0 (in progress). The ring raises its request level at
-the second ``ring_clk`` edge after the data byte, later if the core still
+the ``ring_clk`` edge after its data byte, later if the core still
 acknowledges an earlier invalidation. The core starts the invalidation at the
 third ``clk`` edge after the request rises (one more when the synchronizer's
 first stage goes metastable), which we call edge S. We call a request accepted
@@ -432,11 +443,12 @@ Resets
 ------
 
 Each reset is asserted by holding its pin low for at least 4 cycles of its own
-clock. The block's logic enters reset at the third edge after the pin falls,
-where every register of the domain is cleared, and leaves it at the third
-edge after the pin rises, the first edge with normal operation. With
-``scan_mode`` high the logic enters reset at the first edge after the pin
-falls (see Scan test).
+clock. When both resets are asserted together, as at power-up, ``rst_n`` must
+rise no earlier than ``ring_rst_n``. The block's logic enters reset at the
+third edge after the pin falls, where every register of the domain is
+cleared, and leaves it at the third edge after the pin rises, edge N, the
+first edge with normal operation. With ``scan_mode`` high the logic enters
+reset at the first edge after the pin falls (see Scan test).
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +478,9 @@ falls (see Scan test).
 A transfer at one of the first three edges after the pin falls may be
 accepted, and is then dropped with the reset. The
 requester and the L1, on the same reset, drop their transfers too. The first
-transfer after a reset may come in the first cycle in which ready is high.
+transfer after a reset may come in the first cycle in which ready is high:
+``req_ready`` and ``blk_ready`` rise at edge N, so the first transfer can come
+at edge N + 1.
 
 The core's counters and snapshot take a core reset at these edges, where R
 is the edge at which the logic enters reset and N the first edge of normal
