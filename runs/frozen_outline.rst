@@ -23,8 +23,9 @@ folder of its own.
   ``closure_f6_bank_slew_guard`` (``runs/release_1_0_1.rst``), and the same final netlist and SPEF. The two GDS
   files differ only in the date fields of their library and structure records (844 bytes); ``strmcmp`` of KLayout
   finds no difference between them.
-- The release 1.1 ECO stage and the release 1.2 recovery, run on the new build after it, wrote their final DEFs
-  ``d0a34489...`` and ``fac635da...`` again.
+- The later releases' stages, run on the new build after it (``make clear-layout clear-synth``), wrote their
+  final DEFs again: 1.1 ``d0a34489...``, 1.2 ``fac635da...``, 1.3 ``f97bbdb4...`` (unmended ``3b8d031f...``) and
+  1.4 ``aa0a7c77...``.
 
 Sign-off of the rebuilt layout
 ------------------------------
@@ -59,5 +60,7 @@ runs of the floorplan checks of releases 1.1 to 1.4 now judge the outline too. O
   edges).
 - ``make outline-fault``: a copy of the routed DEF whose east edge lies one site further east (237,438 instead
   of 237,384) fails with ``FAIL outline`` and ``END check_floorplan: 1 failed``, as it must.
+- ``make eco-floorplan-check power-floorplan-check spare-floorplan-check clear-floorplan-check``: every item
+  passes, the outline of each routed DEF among them.
 
 ``signoff lock`` passes with the limits copied in unchanged.
