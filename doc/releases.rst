@@ -237,10 +237,12 @@ steps as run, and ``runs/counter_clear.rst`` the record.
 Release 1.4 is not signed off. Sign-off's ``--release`` run ``clear14_release``
 (``runs/counter_clear.rst``, The release run) on commit ``8b4ecdc`` gave
 SIGNOFF FAIL with 28 checks passed, every goal met, and two failed:
-``record``, since the ``--record`` run that writes its rows has not been made
-(``txd-clear:record``), and ``equiv``, which pairs registers by name and finds no partner for the
-two spare flops, the counters' bit 0 and the held bits that hold the
-complement; that fault of the command is the row ``txd-clear:equiv``. The
+``record``, since the ``--record`` run had not been made, and ``equiv``,
+which finds no partner for the two spare flops, the counters' bit 0 and the
+held bits that hold the complement; that fault of the command is the row
+``txd-clear:equiv``, and a second try with sign-off 1.6d (run
+``clear14_equiv_retry``) still fails on it. The run ``clear14_record`` has
+since written the release's rows into ``runs/signoff.csv``. The
 layout also keeps +8.9 ps of setup at SS against the margin of +10 ps
 (``clear_setup_SS_func``), 206 endpoints under 10 ps of hold at FF lose up
 to 0.20 ps against 1.3 (``clear_hold_func_*``, ``clear_hold_shift_*``), and

@@ -130,13 +130,25 @@ constrained, clocks and sdc passed as well; antenna and rebuilt had nothing to j
 Goals and figures: cells added, removed, resized and moved 0; ``nets_rerouted`` 485 (at most 500); power at TT
 97.145 mW (at most 97.20), leakage 2.2284 mW (at most 2.235); setup at SS +8.9 ps in func and +48.6 ps in shift;
 hold at FF +0.62 ps, at TT +6.0 ps, at SS +12.8 ps; IR drop 1.67%; DRC 0 in sign-off's windows; router
-violations 0; wire length 874,784 um. The ``--record`` run that writes the txd-clear rows into
-``runs/signoff.csv`` has not been made, so ``record`` fails (row ``txd-clear:record``).
+violations 0; wire length 874,784 um. The ``--record`` run had not been made, so ``record`` failed.
+
+Run ``clear14_record`` (``signoff run signoff/txd_clear.toml --record --only`` with the checks that give the main
+figures, on a clean build of ``18b2e2c`` with the same final DEF) wrote the 16 txd-clear rows into
+``runs/signoff.csv``: setup +8.9 ps, hold +0.62 ps, power 97.145 mW, wire length 874,784 um, 82,195 synthesized
+cells, as in ``clear14_release``. Its goals check erred on the five figures that only ``frozen`` measures, which
+that run left out. The row ``txd-clear:record`` is closed.
 
 Sign-off's ``equiv`` pairs registers by name. The two spare flops stand for ``u_ring.clear`` and
 ``u_ring.acknowledge_held``, and bit 0 of each counter and the held bits carry another synthesis suffix or hold the
 complement, so 93 registers on each side find no partner and the registers that they feed read as different. The
 row ``txd-clear:equiv`` lists it as a fault of the command; ``make clear-equiv`` stands in (below).
+
+Run ``clear14_equiv_retry`` tried it again with sign-off 1.6d (``--only equiv``, 2,242 s) on a clean build of
+commit ``18b2e2c``, whose stages wrote the same final DEF ``aa0a7c77...``. It pairs more registers than before but
+still fails: 33 registers of the final netlist have no partner (``u_ring.copy_valid`` and held bits that hold the
+complement), 40 are unmatched, the next states of 119 ring copy bits read as different, 156 lane registers stay
+undecided, and the clock of ``u_ring.acknowledge`` reads as different, although that register is on ``clk``
+through ten buffers alone in the final netlist.
 
 
 Own checks
@@ -162,7 +174,8 @@ run's folder; ``clear-equiv`` also on the main build:
        netlist differs at ``u_ring.held[4][5]`` (exit 2, undecided on the rest). The final netlist of
        ``clear_dev6`` was EQUIVALENT to the synthesis, register by register, in under four minutes; that of the
        released layout left 24 to 28 lane points undecided within 1,200 s and 3,600 s on the loaded machine
-       (``g_group[0].g_lane[1].u_lane.stage2_weight``), so the check FAILS on the released layout.
+       (``g_group[0].g_lane[1].u_lane.stage2_weight``), and 24 within 3,600 s on an idle machine (run
+       ``clear14_equiv_idle``, a clean build of ``18b2e2c``), so the check FAILS on the released layout.
    * - ``clear-scan-shift``
      - PASS: 17 chains, 0 wrong bits; both used flops on ``clk`` chains, 90 unused off them; ``clk`` chains
        1,351 to 1,357 flops

@@ -52,3 +52,6 @@ clear_dev6,clear,2.5,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"the 25 held
 clear_dev7,clear,3.2,0.0,2.1,,0,21070.9,1.4 patched RTL 82211 cells,"ties taken last within the fanout of 12: 19 spares, 407 nets routed, 13 held nets gave way, 0 router violations; final DEF aa0a7c77fdeaa661..."
 clear14_release,signoff,8.9,0.0,0.6,,0,21070.9,1.4 patched RTL 82195 cells,"--release run on the clone of 8b4ecdc (final DEF aa0a7c77...): SIGNOFF FAIL, 28 passed; equiv fails on its pairing of registers by name (93 without partner each side, 400 next states read as different), record has no txd-clear row; goals met: 0 cells added, removed, resized or moved, 485 nets rerouted, 97.145 mW, leakage 2.2284 mW; IR 1.67%, DRC 0, rtl passed with 865 points on random cycles"
 outline_frozen_clean,signoff,21.5,0.0,0.6,,0,20949.2,RTL frozen 82338 cells,"outline frozen in the settings (18b2e2c): a new clone with an empty build folder wrote final DEF 21778e8e... again, every stage DEF equal to a clean build of aa151d0; --release run SIGNOFF PASS (29 checks), die area 39994 within 39994 to 39995; outline-fault fails one site wider; frozen_outline.rst"
+clear14_equiv_retry,signoff,,,,,,21070.9,1.4 patched RTL 82211 cells,"sign-off 1.6d --only equiv on the rebuilt 1.4 layout (final DEF aa0a7c77... again, clean build of 18b2e2c): FAIL (open, tool row), 4 of 6 items; 33 registers without partner, 40 unmatched, 119 ring copy bits different, 156 lane registers undecided, u_ring.acknowledge clock read as different; counter_clear.rst"
+clear14_record,signoff,8.9,0.0,0.6,,,21070.9,1.4 patched RTL 82195 cells,"--record --only with the checks of the main figures on the rebuilt 1.4 layout (final DEF aa0a7c77...): 16 txd-clear rows written to runs/signoff.csv (setup 8.9 ps, power 97.145 mW, wire 874784 um); goals erred on the five frozen figures that the run left out; counter_clear.rst"
+clear14_equiv_idle,clear,,,,,,21070.9,1.4 patched RTL 82211 cells,"make clear-equiv on an idle machine, clean build of 18b2e2c (final DEF aa0a7c77...): final netlist against the synthesis INCONCLUSIVE, 24 lane points (g_group[0].g_lane[1].u_lane.stage2_weight) undecided within 3600 s; 61 min; counter_clear.rst"

@@ -15,6 +15,22 @@ txd,setup_slack_ns,0.021479
 txd,synth_cells,82322
 txd,timed_endpoints,111172
 txd,wire_length_um,868845
+txd-clear,bench_fill_texels_per_lane_cycle,1
+txd-clear,bench_hit_latency_cycles,5
+txd-clear,bench_hit_texels_per_cycle,16
+txd-clear,cell_area_um2,15485.3
+txd-clear,core_area_um2,39122.5
+txd-clear,die_area_um2,39994.5
+txd-clear,excepted_endpoints,24920
+txd-clear,exceptions,21
+txd-clear,hold_slack_ns,0.000619
+txd-clear,max_delays_ns,0.87
+txd-clear,period_ns,0.87
+txd-clear,power_mw,97.1449
+txd-clear,setup_slack_ns,0.008887
+txd-clear,synth_cells,82195
+txd-clear,timed_endpoints,111293
+txd-clear,wire_length_um,874784
 txd-eco,bench_fill_texels_per_lane_cycle,1
 txd-eco,bench_hit_latency_cycles,5
 txd-eco,bench_hit_texels_per_cycle,16
